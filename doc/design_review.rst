@@ -72,10 +72,11 @@ flow) or minor.
        bound of edge 18 and can leave no earlier than edge 24 with the current
        pipeline, because the egress carries one dequeue every two cycles.
      - serious
-     - None. The requirement is kept as written. Copies whose predecessors are
-       dequeued leave no earlier than edge 10 + 2k and meet 11 + k only up to
-       k = 1. The
-       larger groups stand as a listed miss with the figure from the bench.
+     - Copies of one packet to empty, eligible subscribers with the
+       scheduler idle now leave in consecutive cycles, each charged to its
+       own deficit and tokens (section 3.3), and copy k leaves at 11 + k
+       behind dequeued, ineligible and dropped members (10, 12, 13 to 18).
+       The cases of DR-45 and DR-46 still miss and are listed.
      - ``test=multicast``, multicast latency script
    * - DR-07
      - Minimum frames to empty queues at line rate needed three accesses per
@@ -273,10 +274,14 @@ case has not been tested and stays open.
      - Two backlogged subscribers with a quantum of one 64-byte copy get 286
        dequeues per 1,000 cycles, below one per two cycles.
      - moderate
-     - Holds. Measured 110, 222.5, 335 and 425 dequeues per 1,000 cycles with
-       1 to 4 backlogged subscribers. The sustained rate is met from 64
-       backlogged subscribers. Listed as a miss.
-     - ``test=drr`` (figures ``backlog1`` to ``backlog4``)
+     - A subscriber that would be picked again is visited again in place
+       when it is alone, or requeued straight into the first-word stage,
+       instead of being written back and found by the search. With a
+       quantum of one 64-byte copy, 1, 2, 3, 4 and 64 backlogged subscribers
+       get 499.5, 500, 500, 500 and 500 dequeues per 1,000 cycles (the lone
+       subscriber is held by its tokens), and the same with a quantum of
+       1,518 bytes. The case of DR-47 still misses and is listed.
+     - ``test=drr`` (figures ``backlog1`` to ``backlog64``, asserted)
    * - DR-29
      - A head write buffer entry cannot drain under copies to idle
        subscribers, and the search keeps offering the refused subscriber.
@@ -395,3 +400,68 @@ case has not been tested and stays open.
      - Does not hold for the committed text, which gives three leaves for the
        timebase.
      - Clock report
+   * - DR-45
+     - A multicast burst continues only while every ready member holds the
+       only copy of its queue. An 8-member group to idle subscribers 200 to
+       207 with a unicast copy to 204 accepted 0 to 8 cycles after it:
+       copies 4 to 7 leave at edges 16, 18, 19 and 20 against 15 to 18. A
+       group naming 200 and 202 twice sends copy 4 to the empty subscriber
+       203 at edge 16 against 15, and a member whose quantum is below the
+       copy length ends the burst for the members behind it.
+     - serious
+     - Open. A burst should rest on the copy handed over by the idle bypass
+       rather than on the only copy of the queue. Listed as a miss.
+     - ``test=multicast`` (appended member), multicast latency script
+       (fails)
+   * - DR-46
+     - In a 16-member group to idle subscribers, the burst reaches its cap
+       of seven decisions, the pick stage cannot issue and the idle bypass
+       of copy 14 is refused. That copy goes round the search, and copies 8
+       to 15 leave at edges 19, 21, 22, 23, 24, 25, 28 and 26 against 19 to
+       26.
+     - serious
+     - Open. Listed as a miss with these figures.
+     - Review bench run, not yet in the testbench
+   * - DR-47
+     - Two backlogged subscribers whose visits end on a copy that does not
+       fit: quanta 100 and 64 with 60- and 64-byte copies give 421.1
+       dequeues per 1,000 cycles, quanta of 100 with 60-byte copies 454.6,
+       and quanta 100 and 350 with 60- and 90-byte copies 471.7, against 500.
+       A requeued subscriber is ready three cycles after it leaves, and the
+       other subscriber's one-copy visit lasts two.
+     - moderate
+     - Open. The first word of a requeued subscriber would have to be read
+       in the cycle in which it leaves. Listed as a miss.
+     - Review bench run, not yet in the testbench
+   * - DR-48
+     - The sweeper's refill waits while the one-entry mailbox holds a refill
+       for a subscriber that stands in a ready stage behind a long visit.
+       Four backlogged subscribers at the largest quantum with a class limit
+       of 250 copies stretch a sweep to 4,172 cycles (1,319 ticks), and in 5
+       of 21 sweeps no subscriber is credited. The RTL before the DR-28
+       change gives the same figures.
+     - serious
+     - Open. The ready and flight contexts should take a waiting refill as
+       the first-word entry and the running visit do. Section 8 states the
+       miss. Listed.
+     - Review bench run, not yet in the testbench
+
+Reviews of the RTL rounds
+=========================
+
+Each round of RTL changes was reviewed by a reviewer who had no part in it
+and who was given the requirements, the change and the specification, and
+who worked cases in simulation against the previous RTL. DR-38 to DR-44 come
+from the round that fixed DR-23, DR-24 and DR-31, and DR-45 to DR-48 from the
+round that fixed DR-28 and DR-06. DR-45 and DR-46 are misses that remain of
+DR-06, DR-47 of DR-28, and DR-48 was present before that round.
+
+The two timing changes made with the second round, an own lookup for the
+ACTIVE readback in the search and load enables in place of clock gates for
+the visit's flight and write-back contexts, were reviewed by running the
+previous and the new RTL side by side in every testbench run and comparing
+every port, the readback response and the affected registers at every edge.
+Over 5,000 ACTIVE readbacks, 274 of them beside other traffic, and a core
+reset in mid-traffic gave no difference, and no fault was found. Scan and
+four-state behaviour were judged from the RTL and the kit's cell models, not
+simulated.

@@ -88,7 +88,9 @@ tail and head tables sample its subscriber's address on port 1 at edge 1.
 The head table is read only for a subscriber whose active bit is set, because
 an empty queue has an occupancy of zero and needs no bytes-sent value. In the
 following cycle the active and eligible bits and the class limit are looked
-up, and at edge 2 the tail word and bytes sent are registered.
+up, and at edge 2 the tail word and bytes sent are registered. An ACTIVE
+readback has a lookup of its own in the search, so that the decode of a
+command word never stands ahead of the enqueue's 512-way select.
 
 In the cycle before edge 3 the enqueue decides whether the queue is empty,
 applies the drop rules of the Numbat-TM interface specification, section 4.3,
@@ -136,45 +138,57 @@ whichever head-table port is free. The quantum is added to the deficit here,
 saturating at the quantum plus 16,383. The first-word stage holds up to two
 subscribers. It reads the oldest one's head node on port 1 of its bank, in a
 cycle in which the running visit does not read that bank, and only while
-fewer than two subscribers are ready or in flight. A subscriber is ready
+fewer than two subscribers are ready or in flight, or two are and a decision
+promotes the first ready one with no running word. A subscriber is ready
 once its first link word is registered. Two ready entries are needed because
 a subscriber taken at one decision must be followed by another that is
 already ready at the next.
 
-The search skips every subscriber that the visit holds, from its pick to its
-write-back, and the idle bypass is refused for such a subscriber. A prefetch
-therefore never overlaps a visit of the same subscriber (DR-09). A lone
-backlogged subscriber whose copy does not fit restarts in place (case 3
-below). When its visit ends in another way it is written back and must be
-found by the search again, so on its own it does not reach the full dequeue
-rate.
+The search skips every subscriber that the visit holds, from its pick to the
+write-back that releases it, and the idle bypass is refused for such a
+subscriber. A prefetch therefore never overlaps a visit of the same
+subscriber (DR-09). A subscriber that the search would pick again does not go
+round the search (DR-28). While no other subscriber is in the pick, table,
+first-word or ready stages, none is being written back and the search offered
+none in the cycle before, the running subscriber is alone and starts its next
+visits in place (cases 1 and 3 below). Otherwise a visit that ends with copies
+and tokens left is requeued, as described after the decision rules.
 
 A dequeue decision is taken in any cycle in which the egress FIFO has room and
 either the running copy's link word or the first ready subscriber's link word
 is registered. The visit then does the first of these that applies:
 
-1. The running copy fits (length no greater than the deficit, tokens above 0).
-   It is dequeued, the deficit and tokens are charged with its length, and its
-   next node is read unless the queue is now empty, the deficit is spent to 0
-   or the tokens are 0 or less. In those cases the visit ends with this
-   dequeue.
+1. The running copy fits (length no greater than the deficit, tokens above 0,
+   or, for a subscriber that is alone, no greater than the deficit plus its
+   quantum, saturating at the quantum plus 16,383, in which case its next
+   visit starts with this decision). It is dequeued, the deficit and tokens
+   are charged with its length, and its next node is read unless the queue is
+   now empty, the tokens are 0 or less, or the deficit is spent to 0 and the
+   subscriber is not alone. In those cases the visit ends with this dequeue.
 2. The first ready subscriber's copy fits. The running visit ends and is
    written back, and the ready copy is dequeued in the same decision. Its
    subscriber becomes the running one and its second node is read.
-3. The running copy does not fit and no other subscriber is in the pick,
-   table, first-word or ready stages or offered by the search. The running
-   subscriber starts its next visit in place, without a write-back: its
-   quantum is added again (saturating at the quantum plus 16,383) and the
-   same copy is tested at the next decision.
+3. The running copy does not fit even on the deficit plus its quantum, and
+   the running subscriber is alone. It starts its next visit in place,
+   without a write-back: its quantum is added again (saturating at the
+   quantum plus 16,383) and the same copy is tested at the next decision.
 4. Otherwise the running visit ends, and the first ready subscriber, if any,
    becomes the running one without a dequeue.
 
-Two dequeues are never less than two cycles apart, which is the slot that
-the buffer reader's prefetch schedule is built on, so with ``out_ready`` at 1
-copy words leave at most one every two cycles. A change of subscriber costs
-no dequeue slot (DR-17). A visit that dequeues nothing costs one cycle. A
-quantum of 0 adds nothing, so a subscriber with a quantum of 0 dequeues only
-while the deficit kept from earlier visits covers its copies.
+Two dequeues of different packets are never less than two cycles apart,
+which is the slot that the buffer reader's prefetch schedule is built on, so
+with ``out_ready`` at 1 their copy words leave at most one every two cycles.
+Copies of one packet may leave in consecutive cycles, because the buffer
+reader's prefetch for the first of them already covers the packet (DR-06). A
+decision is therefore also taken in the cycle after a dequeue (a burst) when
+the first ready subscriber came through the idle bypass, its copy is still
+the only one in its queue and has the packet handle of the copy just
+dequeued, and no running copy is registered. A burst reads no link word, is
+at most seven decisions long, and is not taken while a sweep has run for
+2,048 cycles or more (section 8). A change of subscriber costs no dequeue slot
+(DR-17). A visit that dequeues nothing costs one cycle. A quantum of 0 adds
+nothing, so a subscriber with a quantum of 0 dequeues only while the deficit
+kept from earlier visits covers its copies.
 
 The compare stage runs in the cycle from the registered link word to the next
 link address at the SRAM pins. It compares the length with the deficit and the
@@ -189,6 +203,20 @@ emptied) and the tokens, sets the eligible bit to whether the tokens are above
 the search. A visit that dequeued at least one copy and did not empty its
 queue also writes its head pointer and bytes sent through the head write
 buffer (section 5.3).
+
+A visit that ends with copies and tokens left is requeued when, in the cycle
+in which it leaves, the search offers no other subscriber, the pick stage is
+empty and the first-word stage has room. It is written back as above but
+stays held, and it enters the first-word stage with its quantum already
+added, behind a subscriber that enters from the table stage in the same
+cycle, so the round-robin order is kept. Its next visit starts from its next
+link word about four cycles later, which keeps one dequeue every two cycles
+with two to four backlogged subscribers whose visits end on their deficit.
+Where a visit ends on a copy that does not fit while the only other
+subscriber has one copy per visit, the requeued subscriber is ready a cycle
+late, and two such subscribers get 421.1 to 471.7 dequeues per 1,000 cycles
+(DR-47, listed). A refill for a requeued subscriber
+stays in the mailbox until its next visit takes it.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
 a subscriber that it makes active, and that is eligible, straight to the pick
@@ -224,27 +252,30 @@ Unicast Copy 0  Event
 
 A unicast copy leaves at edge 9, two edges inside the bound of 11, and copy 0
 leaves at edge 10. Copy k (k of 1 or more) addresses the tail table at
-edge 3 + k. When it does not wait for the egress (its predecessors were
-dropped or are not eligible) it leaves at edge 11 + k, which meets the bound
-of 11 + k with no margin. The egress carries at most one dequeue every two
-cycles, so when all the copies before it are dequeued, copy k leaves no
-earlier than edge 10 + 2k. Both cases are compared with the bound below.
+edge 3 + k, one edge after copy k - 1 from copy 1 on, and follows the same
+events one edge later each, so it leaves at edge 11 + k. This holds whether
+its predecessors were dropped, are not eligible or are dequeued, because
+copies of one packet are decided in consecutive cycles (section 3.3, DR-06).
+The bound of 11 + k is met with no margin for k of 1 or more, as the table
+below shows.
 
-==== =========== ================================ ================================ ===========
-k    Bound       Predecessors not dequeued        Predecessors dequeued, earliest  Late by
-==== =========== ================================ ================================ ===========
-0    11          10                               10                               --
-1    12          12                               12                               --
-2    13          13                               14                               1
-k    11 + k      11 + k                           10 + 2k                          k - 1
-7    18          18                               24                               6
-==== =========== ================================ ================================ ===========
+==== =========== ================================
+k    Bound       Copy k leaves
+==== =========== ================================
+0    11          10
+1    12          12
+k    11 + k      11 + k
+7    18          18
+==== =========== ================================
 
-For k of 2 or more, copies behind dequeued predecessors miss the latency
-bound. The requirement is kept as written, and this case stands as a listed
-miss with the figure from the testbench and this cause (DR-06 in the Numbat-TM
-design review). It cannot be removed inside the block, because the two-cycle
-visit is fixed by the buffer reader's prefetch schedule.
+A burst covers copies 1 to 7 of an 8-member group. In a larger group the
+eighth consecutive decision waits one cycle, so later copies leave up to one
+edge later per seven copies. Two cases miss the bound and are listed. A
+16-member group refuses the idle bypass of copy 14 while the burst waits, and
+that copy leaves at edge 28 against 25 (DR-46). A burst also ends at a member
+whose queue holds a second copy or whose quantum is below the copy length:
+with a later copy to member 4 of an 8-member group, copies 4 to 7 leave at
+edges 16, 18, 19 and 20 against 15 to 18 (DR-45).
 
 4. Throughput
 =============
@@ -258,7 +289,11 @@ counting 20 bytes of preamble and gap, so the margin is 39.5 / 29.76 - 1 = 33%.
 The enqueue forms one copy per cycle, 79 M copies/s, twice the dequeue rate.
 
 The dequeue rate holds while a ready subscriber exists at every decision,
-every quantum is at least the largest copy, and the egress FIFO has room.
+every quantum is at least the largest copy, and the egress FIFO has room. With
+one backlogged subscriber the visit goes on in place, and with two to four the
+requeue of section 3.3 brings each one back within four cycles, so the rate
+does not depend on the number of backlogged subscribers (DR-28), apart from
+the two-subscriber case of DR-47.
 Without the same-slot change of section 3.3, a visit that ends on its deficit
 would leave one slot unused. With 64-byte copies and a quantum of 100 a visit
 dequeues 100 / 64 = 1.5625 copies on average, so the rate would fall to
@@ -613,8 +648,9 @@ decision, and by the deferred next-pointer writes still pending.
      - From the table read to the running visit, the refill is handed to the
        visit through a one-entry mailbox and added to its tokens, saturating
        at 32,767. While the subscriber is in the pick stage or being written
-       back, the sweeper waits. Every refill and every charge is applied once
-       (DR-03).
+       back, the sweeper waits. A refill for a requeued subscriber stays in
+       the mailbox until its next visit takes it. Every refill and every
+       charge is applied once (DR-03).
    * - Sweeper read, and the visit's write-back of the same subscriber at the
        same edge
      - shaper table
@@ -625,7 +661,9 @@ decision, and by the deferred next-pointer writes still pending.
      - The write goes to lanes 3:2. A subscriber between its table read and
        the addition of its quantum takes the new quantum. The write waits
        while the subscriber is in the pick stage or a write-back is in
-       progress. A running visit keeps the quantum it has added (DR-02).
+       progress. A running visit keeps the quantum it has added (DR-02), and
+       every copy of the subscriber's state that the visit holds takes the
+       new quantum for its next visit.
    * - RATE write to a subscriber that the sweeper holds
      - shaper word
      - The write goes to lanes 3:2 and to the sweeper's copy. It waits while a
@@ -682,8 +720,11 @@ pushed onto the list in memory only while the FIFO is full, in a free write
 slot (a cycle in which the enqueue does not write that bank's low macro) and
 with no pop of the bank in flight. A pop reads the next pointer of the list
 head on port 1 in a cycle without a visit decision and without another read
-of that bank, while the FIFO holds five nodes or fewer and the overflow queue
-is empty. One pop per bank is in flight at a time, and the next one can be
+of that bank, while the FIFO holds two nodes or fewer and the overflow queue
+is empty. Pops start this late so that freed nodes find room in the FIFO.
+Otherwise they gather in the overflow queue, which appends that write the bank
+in every cycle keep from being pushed, and copies stop being formed once it
+holds five. One pop per bank is in flight at a time, and the next one can be
 issued in the cycle in which the last one's word arrives, addressed by the
 next pointer in that word. Each bank therefore pops a node every two cycles,
 and both banks together supply one node per cycle for copies after a drain.
@@ -737,9 +778,17 @@ Credit per sweep at 20 Gb/s  32,410 bytes
 The sweeper visits the subscribers in order, reading at most one every two
 cycles on port 1 of the shaper table. Its reads yield to the visit's, so a
 sweep takes 1,024 cycles when the visit does not use the port and longer when
-it does. At the start of sweep k the synchronized timebase value ``T_k`` is
-latched, and subscriber i is credited with the amount below, computed in the
-second form::
+it does. Bursts of decisions (section 3.3) can take the port for up to eight
+cycles in nine, so while a sweep has run for 2,048 cycles or more the visit
+takes no bursts. A refill also waits while the one-entry mailbox holds the
+refill of a subscriber that stands in a ready stage behind a long visit, and
+this case can stretch a sweep past the 1,024 ticks (3,236 cycles) that a
+credit step may span. Four backlogged subscribers at the largest quantum with
+a class limit of 250 copies gave a sweep of 4,172 cycles (1,319 ticks), and
+5 of 21 sweeps credited nothing. This is a listed miss (DR-48). At the start
+of sweep k the synchronized
+timebase value ``T_k`` is latched, and subscriber i is credited with the
+amount below, computed in the second form::
 
     credit = floor(r_i * T_k / 256) - floor(r_i * T_(k-1) / 256)
            = floor((r_i * (T_k - T_(k-1)) + ((r_i * T_(k-1)) mod 256)) / 256)
@@ -775,7 +824,11 @@ counter, its Gray code, the running flag and the reference reset
 synchronizer. The two clocks are asynchronous. Register banks that load
 rarely are clock-gated with the PDK's integrated clock-gating cell
 (``sky130_fd_sc_hd__sdlclkp``) behind the clock-gate wrapper, with its test
-enable driven by ``scan_en``.
+enable driven by ``scan_en``. The visit's flight and write-back contexts load
+on an enable instead. Their load decisions settle late in the cycle, and a
+gate's clock arrives about 2 ns ahead of the registers it feeds, since their
+tree lies below the gate (-0.60 ns at the flight gate's enable in run R5 at
+global route).
 
 9.2 Timebase crossing
 ---------------------
@@ -1000,8 +1053,11 @@ root buffer at the pin drives the trunk straight down the gap to the edge of
 the center band, on met3 and met4 with a non-default rule of twice the
 minimum width and spacing. At the trunk's end a tap drives the register
 tree, while the clock-gate tree and the SRAM tree hang straight off the
-trunk. The tree builder makes the trees below from clusters of at most 20
-sinks within 80 um, and each clock gate's output gets a tree of its own. A
+trunk. The tree builder makes the trees below from clusters of at most 12
+sinks within 50 um, and each clock gate's output gets a tree of its own.
+Clusters of 20 within 80 um left leaves of 4 to 17 sinks and spread the
+register arrivals over 0.82 ns between the 5th and 95th percentiles at the
+slow corner, against 0.75 ns with 12 (runs C7 and C8). A
 register that the builder leaves on a branch net gets a leaf buffer beside
 it, and every SRAM clock pin (``clk1`` facing the center band, ``clk0`` on
 the west side near the outer band) has a clkbuf_4 of its own at the pin.
@@ -1165,7 +1221,8 @@ the review findings that each checks.
      - Groups of 0, 1 and many members, wrapping the fan-out table. Copy k
        (k = 0 to 7) of an 8-member group to an empty, eligible subscriber,
        behind dequeued, ineligible and dropped predecessors, each printed as
-       a figure, with 11 + k asserted where it must hold. A group to 256 idle
+       a figure with 11 + k asserted, and with a later copy to its subscriber
+       accepted 1 to 11 edges after the group, printed. A group to 256 idle
        subscribers while 256 backlogged ones write back. A live group
        rewrite. 512-member walks stopped by the head write buffer at every
        phase. A unicast, copy 0 and copy 1 behind an ineligible copy 0, each
@@ -1176,8 +1233,9 @@ the review findings that each checks.
      - One and two backlogged subscribers with a quantum of one copy, each
        copy leaving once and shares following the quanta. 64 backlogged
        queues with 64-byte copies and a quantum of 100 at one dequeue per two
-       cycles. A lone 9,000-byte copy against a 1,518-byte quantum, which
-       restarts in place and leaves within 21 cycles. A quantum of 0. A
+       cycles. A lone 9,000-byte copy against a 1,518-byte quantum, whose
+       visits start in place and which leaves within 21 cycles. A quantum of
+       0. A
        subscriber's only copy dequeued by the decision that ends another
        visit, with both write-backs and exact tokens checked, and the same
        decision met by an append to that subscriber, so that a write-back
@@ -1187,7 +1245,13 @@ the review findings that each checks.
        between copy words. Dequeues per 1,000 cycles with 1, 2, 3, 4 and 64
        backlogged subscribers, 64-byte copies and quanta of 64 and 1,518
        bytes, each printed as a figure, with the bytes sent by any two of
-       them within one quantum and one copy of each other.
+       them within one quantum and one copy of each other. At least 500 is
+       asserted for every case but one subscriber, which with 64-byte copies
+       spends tokens faster than a saturated refill gives them (section 8)
+       and is asserted with 63-byte copies instead. Three rotating
+       subscribers joined by a fourth, with a quantum and a rate write
+       during the rotation, each served in proportion to its quantum at one
+       dequeue per two cycles.
      - DR-09, DR-16, DR-17, DR-28, DR-29, DR-36
    * - ``test=append``
      - An append moved over every edge from four before to four after the
@@ -1246,8 +1310,9 @@ the review findings that each checks.
      - DR-01
    * - Multicast latency script
      - Runs ``test=multicast`` and tabulates copy k against 11 + k for the
-       three kinds of predecessor. Fails when a copy that must meet the bound
-       misses it, or when a figure is missing.
+       three kinds of predecessor and for a later copy to the same
+       subscriber. Fails when a copy misses the bound, or when a figure is
+       missing.
      - DR-06
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.

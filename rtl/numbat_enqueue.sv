@@ -60,6 +60,7 @@ module numbat_enqueue
   output logic                   bypass_valid,
   output logic [SUB_W-1:0]       bypass_subscriber,
   output logic [NODE_W-1:0]      bypass_node,
+  output logic [HANDLE_W-1:0]    bypass_handle,
 
   // Free list and link writes
   input  logic [1:0]             bank_ready,
@@ -77,6 +78,7 @@ module numbat_enqueue
   output logic [NODE_W-1:0]      pointer_node,
   output logic [NODE_W-1:0]      pointer_next,
   output logic                   pointer_candidate,
+  output logic                   append_candidate,
   output logic [1:0]             write_banks,
   input  logic                   first_read,
   input  logic [NODE_W-1:0]      first_read_node,
@@ -537,6 +539,7 @@ module numbat_enqueue
   end
 
   assign pointer_candidate = may_commit & active_now & ~defer;
+  assign append_candidate  = may_commit & active_now;
 
   // Low-macro banks that the drop stage may write, known before the commit
   assign write_banks[0] = may_commit & ((active_now & ~defer) | ~chosen_bank);
@@ -556,6 +559,7 @@ module numbat_enqueue
   assign bypass_valid            = commit & ~active_now & bypass_ok & s2_eligible & ~pending_for_dest;
   assign bypass_subscriber       = s2_copy.dest;
   assign bypass_node             = new_node;
+  assign bypass_handle           = s2_copy.handle;
 
   // Active bit is set one edge after the commit
   assign set_active            = s3_valid & s3_committed;

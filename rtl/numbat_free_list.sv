@@ -360,11 +360,14 @@ module numbat_free_list
 
     // Pops in quiet visit cycles. The next pop goes out as the last one's
     // word arrives, addressed by that word, so a bank pops every two cycles.
+    // Pops start at two ready nodes, which leaves the FIFO room for freed
+    // nodes. Otherwise these pile up in the overflow queue, where appends
+    // writing the bank every cycle keep them from being pushed.
     assign pop_head[bank]  = pop_stage2 ? popped.next : memory_head[bank];
     assign pop_issue[bank] = visit_quiet
                            & ~(quiet_read & (quiet_read_node[0] == 1'(bank)))
                            & ~(quiet_prefetch & (quiet_prefetch_node[0] == 1'(bank)))
-                           & (fifo_count <= 4'(FIFO_DEPTH - 3))
+                           & (fifo_count <= 4'(FIFO_DEPTH - 6))
                            & ~overflow_nonempty
                            & (memory_count != '0)
                            & ~pop_stage1;

@@ -197,15 +197,15 @@ module numbat_search
   // ---------------------------------------------------------------------------
   // Lookups
   // ---------------------------------------------------------------------------
-  logic             access_hit;
-  logic [SUB_W-1:0] enqueue_address;
+  // An ACTIVE readback has a lookup of its own. Sharing the enqueue's lookup
+  // put the command decode ahead of its 512-way select (1 ns short at ss).
+  logic access_hit;
 
-  assign access_hit      = access_request & (access_table == TABLE_ACTIVE);
-  assign enqueue_address = access_hit ? access_index[SUB_W-1:0] : enqueue_lookup_subscriber;
-  assign access_accept   = access_hit;
+  assign access_hit    = access_request & (access_table == TABLE_ACTIVE);
+  assign access_accept = access_hit;
 
-  assign enqueue_lookup_active   = active[enqueue_address];
-  assign enqueue_lookup_eligible = eligible[enqueue_address];
+  assign enqueue_lookup_active   = active[enqueue_lookup_subscriber];
+  assign enqueue_lookup_eligible = eligible[enqueue_lookup_subscriber];
   assign pick_lookup_ready       = active[pick_lookup_subscriber] & eligible[pick_lookup_subscriber];
   assign emit_lookup_active      = active[emit_lookup_subscriber];
 
@@ -215,7 +215,7 @@ module numbat_search
       access_data <= '0;
     end else begin
       access_done <= access_hit;
-      access_data <= access_hit ? {30'b0, enqueue_lookup_eligible, enqueue_lookup_active} : '0;
+      access_data <= access_hit ? {30'b0, eligible[access_index[SUB_W-1:0]], active[access_index[SUB_W-1:0]]} : '0;
     end
   end
 

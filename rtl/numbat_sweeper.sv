@@ -26,6 +26,7 @@ module numbat_sweeper
   input  logic [TOKEN_W-1:0]     visit_write_tokens,
 
   // Hand-over of refills for subscribers held by the visit
+  output logic                   sweep_late,
   output logic [SUB_W-1:0]       owner_subscriber,
   input  logic                   owner_holds,
   input  logic                   owner_wait,
@@ -167,6 +168,23 @@ module numbat_sweeper
                        & ~(visit_write & (visit_write_subscriber == sweep_index));
 
   assign sweep_start = read_issue & (sweep_index == '0);
+
+  // A sweep that has run for 2,048 cycles, twice its length at one read per
+  // two cycles, stops the visit's bursts so that it ends well inside the
+  // 1,024 ticks that a credit step may span
+  logic [11:0] sweep_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_cycles <= '0;
+    end else if (sweep_start) begin
+      sweep_cycles <= '0;
+    end else if (!sweep_cycles[11]) begin
+      sweep_cycles <= sweep_cycles + 1'b1;
+    end
+  end
+
+  assign sweep_late = sweep_cycles[11];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -402,6 +402,9 @@ module numbat_tm
   logic                    bypass_valid;
   logic [SUB_W-1:0]        bypass_subscriber;
   logic [NODE_W-1:0]       bypass_node;
+  logic [HANDLE_W-1:0]     bypass_handle;
+  logic                    append_candidate;
+  logic                    sweep_late;
 
   logic                    prefetch_request;
   logic [SUB_W-1:0]        prefetch_subscriber;
@@ -416,6 +419,7 @@ module numbat_tm
   logic [SUB_W-1:0]        run_sent_subscriber;
   logic [BYTES_W-1:0]      run_sent;
   logic                    writeback_valid;
+  logic                    writeback_release;
   logic                    writeback_head;
   logic [SUB_W-1:0]        writeback_subscriber;
   logic [NODE_W-1:0]       writeback_node;
@@ -572,6 +576,7 @@ module numbat_tm
     .bypass_valid                (bypass_valid),
     .bypass_subscriber           (bypass_subscriber),
     .bypass_node                 (bypass_node),
+    .bypass_handle               (bypass_handle),
     .bank_ready                  (bank_ready),
     .bank_node                   (bank_node),
     .free_any                    (free_any),
@@ -587,6 +592,7 @@ module numbat_tm
     .pointer_node                (pointer_node),
     .pointer_next                (pointer_next),
     .pointer_candidate           (pointer_candidate),
+    .append_candidate            (append_candidate),
     .write_banks                 (enqueue_write_banks),
     .first_read                  (quiet_prefetch),
     .first_read_node             (quiet_prefetch_node),
@@ -694,7 +700,7 @@ module numbat_tm
     .sweeper_eligible_value      (sweeper_eligible_value),
     .hold_set                    (pick_take | bypass_valid),
     .hold_set_subscriber         (bypass_valid ? bypass_subscriber : pick_subscriber),
-    .hold_clear                  (writeback_valid),
+    .hold_clear                  (writeback_release),
     .hold_clear_subscriber       (writeback_subscriber),
     .hold_release                (pick_reject),
     .hold_release_subscriber     (pick_lookup_subscriber),
@@ -722,7 +728,6 @@ module numbat_tm
   numbat_visit u_visit (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
-    .scan_en                 (scan_en),
     .walk_active             (walk_active),
     .walk_index              (walk_index),
     .pick_valid              (pick_valid),
@@ -737,6 +742,7 @@ module numbat_tm
     .bypass_valid            (bypass_valid),
     .bypass_subscriber       (bypass_subscriber),
     .bypass_node             (bypass_node),
+    .bypass_handle           (bypass_handle),
     .prefetch_request        (prefetch_request),
     .prefetch_subscriber     (prefetch_subscriber),
     .prefetch_port_free      (prefetch_port_free),
@@ -749,6 +755,7 @@ module numbat_tm
     .run_sent_subscriber     (run_sent_subscriber),
     .run_sent                (run_sent),
     .writeback_valid         (writeback_valid),
+    .writeback_release       (writeback_release),
     .writeback_head          (writeback_head),
     .writeback_subscriber    (writeback_subscriber),
     .writeback_node          (writeback_node),
@@ -757,6 +764,7 @@ module numbat_tm
     .eligible_subscriber     (visit_eligible_subscriber),
     .eligible_value          (visit_eligible_value),
     .pointer_candidate       (pointer_candidate),
+    .append_candidate        (append_candidate),
     .pointer_candidate_node  (pointer_node),
     .landed_write_valid      (landed_write_valid),
     .landed_write_node       (landed_write_node),
@@ -786,6 +794,7 @@ module numbat_tm
     .sweeper_subscriber      (owner_subscriber),
     .sweeper_owned           (owner_holds),
     .sweeper_wait            (owner_wait),
+    .sweep_late              (sweep_late),
     .credit_free             (credit_free),
     .credit_push             (credit_push),
     .credit_amount           (credit_amount),
@@ -837,6 +846,7 @@ module numbat_tm
     .owner_subscriber       (owner_subscriber),
     .owner_holds            (owner_holds),
     .owner_wait             (owner_wait),
+    .sweep_late             (sweep_late),
     .credit_free            (credit_free),
     .credit_push            (credit_push),
     .credit_amount          (credit_amount),

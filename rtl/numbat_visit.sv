@@ -7,7 +7,6 @@ module numbat_visit
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
 
   input  logic                   walk_active,
   input  logic [BANK_ADDR_W-1:0] walk_index,
@@ -27,6 +26,7 @@ module numbat_visit
   input  logic                   bypass_valid,
   input  logic [SUB_W-1:0]       bypass_subscriber,
   input  logic [NODE_W-1:0]      bypass_node,
+  input  logic [HANDLE_W-1:0]    bypass_handle,
 
   // Head table through the enqueue
   output logic                   prefetch_request,
@@ -43,6 +43,7 @@ module numbat_visit
   output logic [SUB_W-1:0]       run_sent_subscriber,
   output logic [BYTES_W-1:0]     run_sent,
   output logic                   writeback_valid,
+  output logic                   writeback_release,
   output logic                   writeback_head,
   output logic [SUB_W-1:0]       writeback_subscriber,
   output logic [NODE_W-1:0]      writeback_node,
@@ -53,6 +54,7 @@ module numbat_visit
 
   // Pointer writes from the enqueue and free list
   input  logic                   pointer_candidate,
+  input  logic                   append_candidate,
   input  logic [NODE_W-1:0]      pointer_candidate_node,
   input  logic                   landed_write_valid,
   input  logic [NODE_W-1:0]      landed_write_node,
@@ -88,6 +90,7 @@ module numbat_visit
   input  logic [SUB_W-1:0]       sweeper_subscriber,
   output logic                   sweeper_owned,
   output logic                   sweeper_wait,
+  input  logic                   sweep_late,
   output logic                   credit_free,
   input  logic                   credit_push,
   input  logic [TOKEN_W-1:0]     credit_amount,
@@ -141,6 +144,8 @@ module numbat_visit
     logic [QUANTUM_W-1:0] quantum;
     logic [TOKEN_W-1:0]   tokens;
     logic                 dequeued;
+    logic                 only_copy;
+    logic [HANDLE_W-1:0]  handle;
   } context_t;
 
   // ---------------------------------------------------------------------------
@@ -150,11 +155,15 @@ module numbat_visit
   logic [SUB_W-1:0]     pick_held_subscriber;
   logic                 pick_bypass;
   logic [NODE_W-1:0]    pick_bypass_node;
+  logic                 pick_only_copy;
+  logic [HANDLE_W-1:0]  pick_handle;
 
   logic                 wait_valid;
   logic                 wait_bypass;
   logic [SUB_W-1:0]     wait_subscriber;
   logic [NODE_W-1:0]    wait_node;
+  logic                 wait_only_copy;
+  logic [HANDLE_W-1:0]  wait_handle;
   logic                 wait_quantum_valid;
   logic [QUANTUM_W-1:0] wait_quantum;
 
@@ -181,6 +190,7 @@ module numbat_visit
 
   logic                 closing_valid;
   logic                 closing_emptied;
+  logic                 closing_requeue;
   context_t             closing_context;
 
   logic                 credit_valid;
@@ -351,6 +361,31 @@ module numbat_visit
   assign run_length  = run_word_now.high.length;
   assign next_length = next_word_now.high.length;
 
+  // Deficit of the next visit, and no other subscriber in the visit stages.
+  // The search's answer is taken one cycle old, because its choice logic
+  // would otherwise lead into the deficit compare of the visit loop.
+  logic                 search_empty_last;
+  logic                 alone;
+  logic                 restart;
+  logic [DEFICIT_W:0]   restart_sum;
+  logic [DEFICIT_W-1:0] restart_cap;
+  logic [DEFICIT_W-1:0] restart_deficit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_empty_last <= 1'b0;
+    end else begin
+      search_empty_last <= search_empty;
+    end
+  end
+
+  assign alone = ~pick_held & ~wait_valid & ~link_valid[0] & ~link_valid[1] & ~flight_valid
+               & ~ready_valid[0] & ~ready_valid[1] & ~closing_valid & search_empty_last;
+
+  assign restart_sum     = {1'b0, run_context.deficit} + {2'b00, run_context.quantum};
+  assign restart_cap     = {1'b0, run_context.quantum} + DEFICIT_W'(LEN_MAX);
+  assign restart_deficit = (restart_sum > {1'b0, restart_cap}) ? restart_cap : restart_sum[DEFICIT_W-1:0];
+
   // Refill credit, saturated before the charge
   assign run_credit_hit    = run_valid & credit_valid & (credit_subscriber == run_context.subscriber);
   assign run_tokens_credit = {run_context.tokens[TOKEN_W-1], run_context.tokens}
@@ -359,23 +394,69 @@ module numbat_visit
                            ? TOKEN_W'(TOKEN_MAX) : run_tokens_credit[TOKEN_W-1:0];
 
   // No decision in the cycle after a decision, which leaves every other
-  // cycle to pops, retires and configuration writes
-  logic decided_last;
+  // cycle to pops, retires and configuration writes. The exception is a
+  // burst: the only copy of a subscriber taken over from the enqueue, with
+  // the packet handle of the copy dequeued in the last cycle, whose data the
+  // buffer reader has already prefetched. A burst is at most seven
+  // decisions long and stops while a sweep runs late.
+  logic          decided_last;
+  logic [2:0]    burst_count;
+  logic          promotes_last;
+  logic          burst_armed;
+  logic          burst;
+  logic          takes_last;
+  logic          same_packet_next;
+  context_t      ready_next;
 
-  assign decide = egress_ready & ~decided_last & ~run_blocking & (run_word_ok | next_ok);
+  // The first ready word is promoted and is the last of its queue, so the
+  // decision reads no link word. An append sampled at the decision edge is
+  // left to the fix-up, as for every decision on a last node.
+  assign promotes_last = ~run_word_ok & next_ok & ready_context[0].only_copy;
+
+  // The handle compare is made a cycle ahead, between the copy that this
+  // decision dequeues and the context that the promotion moves up
+  assign takes_last       = promotes_last & fit_next;
+  assign ready_next       = ready_valid[1] ? ready_context[1] : flight_context;
+  assign same_packet_next = (ready_valid[1] | flight_valid) & ready_next.only_copy
+                          & (ready_next.handle == ready_context[0].handle);
+
+  assign burst = burst_armed & promotes_last & (burst_count != 3'd7) & ~sweep_late;
+
+  assign decide = egress_ready & (~decided_last | burst) & ~run_blocking & (run_word_ok | next_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decided_last <= 1'b0;
+      burst_armed  <= 1'b0;
+      burst_count  <= '0;
     end else begin
       decided_last <= decide;
+      burst_armed  <= decide & takes_last & same_packet_next;
+      burst_count  <= (decide & decided_last) ? burst_count + 1'b1 : 3'd0;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(dequeue & decided_last));
+  assert property (@(posedge clk) disable iff (!rst_n) !(dequeue & decided_last & ~burst));
+
+  // A running subscriber that is alone may also take the copy on its next
+  // quantum, so its next visit starts in place in the same decision. The
+  // renewed deficit is registered a cycle after the running state changes,
+  // which keeps the adder out of the loop. Two decisions on the running
+  // copy are never in adjacent cycles, so the register is current at every
+  // one, and the compare and the charge use the same value.
+  logic [DEFICIT_W-1:0] renewed_deficit;
+  logic [DEFICIT_W-1:0] run_allowance;
+  logic                 run_fits_deficit;
+
+  always_ff @(posedge clk) begin
+    renewed_deficit <= restart_deficit;
+  end
+
+  assign run_allowance    = alone ? renewed_deficit : run_context.deficit;
+  assign run_fits_deficit = {3'b000, run_length} <= {1'b0, run_context.deficit};
 
   assign fit_run  = run_word_ok
-                  & ({3'b000, run_length} <= {1'b0, run_context.deficit});
+                  & ({3'b000, run_length} <= {1'b0, run_allowance});
   assign fit_next = next_ok
                   & ({3'b000, next_length} <= {1'b0, ready_context[0].deficit});
 
@@ -387,45 +468,60 @@ module numbat_visit
   assign run_conflict  = pointer_candidate & (pointer_candidate_node == run_next[NODE_W-1:0]);
   assign next_conflict = pointer_candidate & (pointer_candidate_node == next_next[NODE_W-1:0]);
 
-  // Restart in place when the running copy does not fit and nothing else
-  // is ready, in flight or found by the search
-  logic                 alone;
-  logic                 restart;
-  logic [DEFICIT_W:0]   restart_sum;
-  logic [DEFICIT_W-1:0] restart_cap;
-  logic [DEFICIT_W-1:0] restart_deficit;
-
-  assign alone   = ~pick_held & ~wait_valid & ~link_valid[0] & ~link_valid[1] & ~flight_valid
-                 & ~ready_valid[0] & ~ready_valid[1] & ~closing_valid & search_empty;
+  // Restart in place when the running copy does not fit even on the next
+  // quantum and nothing else is ready, in flight or found by the search
   assign restart = decide & run_word_ok & ~fit_run & alone;
-
-  assign restart_sum     = {1'b0, run_context.deficit} + {2'b00, run_context.quantum};
-  assign restart_cap     = {1'b0, run_context.quantum} + DEFICIT_W'(LEN_MAX);
-  assign restart_deficit = (restart_sum > {1'b0, restart_cap}) ? restart_cap : restart_sum[DEFICIT_W-1:0];
 
   assign promote  = decide & ~fit_run & next_ok;
   assign run_ends = decide & run_word_ok & ~fit_run & ~restart;
   assign dequeue  = decide & (fit_run | (promote & fit_next));
 
-  // A fully spent deficit ends the visit
+  // A visit that leaves with copies and tokens left goes back to the
+  // first-word stage with its next quantum, and is written back without
+  // release, while the search offers no other subscriber and none waits in
+  // the pick stage. The search would otherwise offer it again after a round
+  // trip. A subscriber in the table stage enters the first-word stage ahead
+  // of it, so the round-robin order is kept.
+  logic     leaves_backlogged;
+  logic     requeue;
+  context_t requeue_context;
+
+  assign leaves_backlogged = ((run_valid & run_done & ~run_emptied) | run_ends)
+                           & ~run_tokens_now[TOKEN_W-1] & (run_tokens_now != '0);
+  assign requeue           = leaves_backlogged & search_empty & ~pick_held
+                           & ~link_valid[1] & ~(wait_valid & link_valid[0]);
+
+  always_comb begin
+    requeue_context           = held_update(run_context);
+    requeue_context.deficit   = restart_deficit;
+    requeue_context.tokens    = run_tokens_now;
+    requeue_context.dequeued  = 1'b0;
+    requeue_context.only_copy = 1'b0;
+  end
+
+  // A fully spent deficit ends the visit, unless the subscriber is alone,
+  // in which case its next node is read for a visit in place
   logic run_spends_deficit;
   logic next_spends_deficit;
+  logic next_alone;
 
   assign run_spends_deficit  = ({2'b00, run_length} == run_context.deficit);
   assign next_spends_deficit = ({2'b00, next_length} == ready_context[0].deficit);
+  assign next_alone          = ~run_valid & ~pick_held & ~wait_valid & ~link_valid[0] & ~link_valid[1]
+                             & ~flight_valid & ~ready_valid[1] & ~closing_valid & search_empty_last;
 
   always_comb begin
     if (fit_run) begin
       out_word    = run_word_now;
       out_context = run_context;
       out_next    = run_next;
-      continues   = run_next[NODE_W] & run_keeps_tokens & ~run_spends_deficit;
+      continues   = run_next[NODE_W] & run_keeps_tokens & (~run_spends_deficit | alone);
       conflict    = run_conflict;
     end else begin
       out_word    = next_word_now;
       out_context = ready_context[0];
       out_next    = next_next;
-      continues   = next_next[NODE_W] & next_keeps_tokens & ~next_spends_deficit;
+      continues   = next_next[NODE_W] & next_keeps_tokens & (~next_spends_deficit | next_alone);
       conflict    = next_conflict;
     end
   end
@@ -464,14 +560,20 @@ module numbat_visit
   assign link_read_node = decide ? out_next[NODE_W-1:0] : run_context.node;
 
   // A pointer write to the head node in the same cycle is deferred by the
-  // enqueue, so the first-word read never waits for one
+  // enqueue, so the first-word read never waits for one. A decision that
+  // promotes the first ready subscriber with no running word frees a ready
+  // entry, so a third word may then be read.
+  logic frees_ready;
+
+  assign frees_ready = decide & ~run_word_ok & next_ok;
   assign link_head   = link_now[0].node;
   assign ready_count = 2'(ready_valid[0]) + 2'(ready_valid[1]);
-  assign link_wanted = link_valid[0] & ((ready_count + 2'(flight_valid)) <= 2'd1);
+  assign link_wanted = link_valid[0] & (((ready_count + 2'(flight_valid)) <= 2'd1)
+                                        | (((ready_count + 2'(flight_valid)) == 2'd2) & frees_ready));
 
   // The prefetch yields the bank to the running visit's read
   assign link_issue       = link_wanted & ~(link_read & (link_read_node[0] == link_head[0]));
-  assign link_issue_early = link_wanted & ~decide
+  assign link_issue_early = link_wanted & (~decide | promotes_last)
                           & ~(retry_read & (run_context.node[0] == link_head[0]));
 
   assign prefetch_read      = link_issue;
@@ -518,17 +620,27 @@ module numbat_visit
       pick_held_subscriber <= '0;
       pick_bypass          <= 1'b0;
       pick_bypass_node     <= '0;
+      pick_only_copy       <= 1'b0;
+      pick_handle          <= '0;
     end else if (bypass_valid) begin
       pick_held            <= 1'b1;
       pick_held_subscriber <= bypass_subscriber;
       pick_bypass          <= 1'b1;
       pick_bypass_node     <= bypass_node;
+      pick_only_copy       <= 1'b1;
+      pick_handle          <= bypass_handle;
     end else if (pick_take) begin
       pick_held            <= 1'b1;
       pick_held_subscriber <= pick_subscriber;
       pick_bypass          <= 1'b0;
-    end else if (pick_leave) begin
-      pick_held        <= 1'b0;
+      pick_only_copy       <= 1'b0;
+    end else begin
+      if (pick_leave) begin
+        pick_held <= 1'b0;
+      end
+      if (appended(pick_bypass_node)) begin
+        pick_only_copy <= 1'b0;
+      end
     end
   end
 
@@ -606,6 +718,23 @@ module numbat_visit
   assign quantum_subscriber = access_index[SUB_W-1:0];
   assign quantum_value      = access_value[QUANTUM_W-1:0];
 
+  // An append to a node makes it no longer the last of its queue
+  function automatic logic appended (input logic [NODE_W-1:0] node);
+    appended = append_candidate & (pointer_candidate_node == node);
+  endfunction
+
+  // Held contexts take a new quantum for their next visit, and lose the
+  // last-copy mark on an append
+  function automatic context_t held_update (input context_t held);
+    held_update = held;
+    if (quantum_write & (quantum_subscriber == held.subscriber)) begin
+      held_update.quantum = quantum_value;
+    end
+    if (appended(held.node)) begin
+      held_update.only_copy = 1'b0;
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Table wait and link stages
   // ---------------------------------------------------------------------------
@@ -629,14 +758,18 @@ module numbat_visit
   assign deficit_cap   = {1'b0, fresh_quantum} + DEFICIT_W'(LEN_MAX);
   assign fresh_deficit = (deficit_sum > {1'b0, deficit_cap}) ? deficit_cap : deficit_sum[DEFICIT_W-1:0];
 
-  logic              fresh_bypass;
-  logic [SUB_W-1:0]  fresh_subscriber;
-  logic [NODE_W-1:0] fresh_bypass_node;
+  logic                fresh_bypass;
+  logic [SUB_W-1:0]    fresh_subscriber;
+  logic [NODE_W-1:0]   fresh_bypass_node;
+  logic                fresh_only_copy;
+  logic [HANDLE_W-1:0] fresh_handle;
 
   // Fresh table data of the newest link entry
   assign fresh_bypass      = link_fresh[0] ? link_bypass[0] : link_bypass[1];
   assign fresh_subscriber  = link_fresh[0] ? link_fresh_subscriber[0] : link_fresh_subscriber[1];
   assign fresh_bypass_node = link_fresh[0] ? link_context[0].node : link_context[1].node;
+  assign fresh_only_copy   = link_fresh[0] ? link_context[0].only_copy : link_context[1].only_copy;
+  assign fresh_handle      = link_fresh[0] ? link_context[0].handle : link_context[1].handle;
 
   always_comb begin
     fresh_context            = '0;
@@ -647,6 +780,8 @@ module numbat_visit
     fresh_context.quantum    = fresh_quantum;
     fresh_context.tokens     = shaper_read_word.tokens;
     fresh_context.dequeued   = 1'b0;
+    fresh_context.only_copy  = fresh_bypass & fresh_only_copy;
+    fresh_context.handle     = fresh_handle;
     for (int slot = 0; slot < 2; slot++) begin
       slot_now[slot] = link_fresh[slot] ? fresh_context : link_context[slot];
     end
@@ -664,12 +799,27 @@ module numbat_visit
     link_now[1]        = slot_now[1];
   end
 
+  // Entries the arrivals land in, after the shift of an issued read. A
+  // picked subscriber goes ahead of a requeued one.
+  logic [1:0] link_kept;
+  logic [1:0] wait_slot;
+  logic [1:0] requeue_slot;
+
+  assign link_kept = link_issue ? 2'(link_valid[1]) : (2'(link_valid[0]) + 2'(link_valid[1]));
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_arrival
+    assign wait_slot[slot]    = wait_valid & (link_kept == 2'(slot));
+    assign requeue_slot[slot] = requeue & ((link_kept + 2'(wait_valid)) == 2'(slot));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_valid         <= 1'b0;
       wait_bypass        <= 1'b0;
       wait_subscriber    <= '0;
       wait_node          <= '0;
+      wait_only_copy     <= 1'b0;
+      wait_handle        <= '0;
       wait_quantum_valid <= 1'b0;
       wait_quantum       <= '0;
       for (int slot = 0; slot < 2; slot++) begin
@@ -685,44 +835,34 @@ module numbat_visit
       wait_bypass        <= pick_bypass;
       wait_subscriber    <= pick_held_subscriber;
       wait_node          <= pick_bypass_node;
+      wait_only_copy     <= pick_bypass & pick_only_copy & ~appended(pick_bypass_node);
+      wait_handle        <= pick_handle;
       wait_quantum_valid <= quantum_write & (quantum_subscriber == wait_subscriber) & wait_valid;
       wait_quantum       <= quantum_value;
 
       // Hold with fresh table data taken in
       for (int slot = 0; slot < 2; slot++) begin
         link_fresh[slot]   <= 1'b0;
-        link_context[slot] <= link_now[slot];
+        link_context[slot] <= held_update(link_now[slot]);
       end
 
-      // Shift on a read, arrival into the first free entry
+      // Shift on a read, arrivals into the free entries. A requeued context
+      // arrives whole, a picked one takes its table data next cycle.
       if (link_issue) begin
-        link_valid[0]   <= link_valid[1] | wait_valid;
-        link_context[0] <= link_now[1];
-        link_valid[1]   <= link_valid[1] & wait_valid;
-        if (!link_valid[1]) begin
-          link_fresh[0]            <= wait_valid;
-          link_bypass[0]           <= wait_bypass;
-          link_fresh_subscriber[0] <= wait_subscriber;
-          link_context[0].node     <= wait_node;
-        end else begin
-          link_fresh[1]            <= wait_valid;
-          link_bypass[1]           <= wait_bypass;
-          link_fresh_subscriber[1] <= wait_subscriber;
-          link_context[1].node     <= wait_node;
+        link_context[0] <= held_update(link_now[1]);
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        link_valid[slot] <= (link_kept > 2'(slot)) | wait_slot[slot] | requeue_slot[slot];
+        if (wait_slot[slot]) begin
+          link_fresh[slot]             <= 1'b1;
+          link_bypass[slot]            <= wait_bypass;
+          link_fresh_subscriber[slot]  <= wait_subscriber;
+          link_context[slot].node      <= wait_node;
+          link_context[slot].only_copy <= wait_only_copy & ~appended(wait_node);
+          link_context[slot].handle    <= wait_handle;
         end
-      end else if (wait_valid) begin
-        if (!link_valid[0]) begin
-          link_valid[0]            <= 1'b1;
-          link_fresh[0]            <= 1'b1;
-          link_bypass[0]           <= wait_bypass;
-          link_fresh_subscriber[0] <= wait_subscriber;
-          link_context[0].node     <= wait_node;
-        end else begin
-          link_valid[1]            <= 1'b1;
-          link_fresh[1]            <= 1'b1;
-          link_bypass[1]           <= wait_bypass;
-          link_fresh_subscriber[1] <= wait_subscriber;
-          link_context[1].node     <= wait_node;
+        if (requeue_slot[slot]) begin
+          link_context[slot] <= requeue_context;
         end
       end
 
@@ -730,17 +870,13 @@ module numbat_visit
     end
   end
 
-  logic flight_gated_clk;
-
-  numbat_clock_gate u_flight_gate (
-    .clk       (clk),
-    .enable    (link_issue),
-    .scan_en   (scan_en),
-    .gated_clk (flight_gated_clk)
-  );
-
-  always_ff @(posedge flight_gated_clk) begin
-    flight_context <= link_now[0];
+  // Load enables rather than clock gates here and at the write-back: a gate's
+  // clock arrives about 2 ns ahead of the registers it feeds, which the long
+  // issue and leave decisions cannot spare.
+  always_ff @(posedge clk) begin
+    if (link_issue) begin
+      flight_context <= held_update(link_now[0]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -775,6 +911,7 @@ module numbat_visit
     end else begin
       // Arriving words with late pointer writes folded in
       for (int slot = 0; slot < 2; slot++) begin
+        ready_context[slot]        <= held_update(ready_context[slot]);
         ready_word[slot]           <= ready_word_now[slot];
         ready_word[slot].low.valid <= ready_fold[slot][NODE_W];
         ready_word[slot].low.next  <= ready_fold[slot][NODE_W-1:0];
@@ -784,7 +921,7 @@ module numbat_visit
       end
       if (promote) begin
         ready_valid[0]          <= ready_valid[1] | flight_valid;
-        ready_context[0]        <= ready_valid[1] ? ready_context[1] : flight_context;
+        ready_context[0]        <= held_update(ready_valid[1] ? ready_context[1] : flight_context);
         ready_state[0]          <= ready_valid[1]
                                  ? ((ready_state[1] == WORD_ARRIVED) ? WORD_HELD : ready_state[1])
                                  : WORD_ARRIVED;
@@ -792,16 +929,16 @@ module numbat_visit
         ready_word[0].low.valid <= ready_fold[1][NODE_W];
         ready_word[0].low.next  <= ready_fold[1][NODE_W-1:0];
         ready_valid[1]          <= ready_valid[1] & flight_valid;
-        ready_context[1]        <= flight_context;
+        ready_context[1]        <= held_update(flight_context);
         ready_state[1]          <= WORD_ARRIVED;
       end else if (flight_valid) begin
         if (!ready_valid[0]) begin
           ready_valid[0]   <= 1'b1;
-          ready_context[0] <= flight_context;
+          ready_context[0] <= held_update(flight_context);
           ready_state[0]   <= WORD_ARRIVED;
         end else begin
           ready_valid[1]   <= 1'b1;
-          ready_context[1] <= flight_context;
+          ready_context[1] <= held_update(flight_context);
           ready_state[1]   <= WORD_ARRIVED;
         end
       end
@@ -831,18 +968,20 @@ module numbat_visit
                            - {{(TOKEN_W-LEN_W+1){1'b0}}, next_length};
 
   always_comb begin
-    run_dequeued           = run_context;
-    run_dequeued.node      = run_next[NODE_W-1:0];
-    run_dequeued.sent      = run_context.sent + BYTES_W'(run_length);
-    run_dequeued.deficit   = run_context.deficit - DEFICIT_W'(run_length);
-    run_dequeued.tokens    = run_tokens_after[TOKEN_W-1:0];
-    run_dequeued.dequeued  = 1'b1;
-    next_dequeued          = ready_context[0];
-    next_dequeued.node     = next_next[NODE_W-1:0];
-    next_dequeued.sent     = ready_context[0].sent + BYTES_W'(next_length);
-    next_dequeued.deficit  = ready_context[0].deficit - DEFICIT_W'(next_length);
-    next_dequeued.tokens   = next_tokens_after[TOKEN_W-1:0];
-    next_dequeued.dequeued = 1'b1;
+    run_dequeued            = run_context;
+    run_dequeued.node       = run_next[NODE_W-1:0];
+    run_dequeued.sent       = run_context.sent + BYTES_W'(run_length);
+    run_dequeued.deficit    = (run_fits_deficit ? run_context.deficit : renewed_deficit) - DEFICIT_W'(run_length);
+    run_dequeued.tokens     = run_tokens_after[TOKEN_W-1:0];
+    run_dequeued.dequeued   = 1'b1;
+    run_dequeued.only_copy  = 1'b0;
+    next_dequeued           = ready_context[0];
+    next_dequeued.node      = next_next[NODE_W-1:0];
+    next_dequeued.sent      = ready_context[0].sent + BYTES_W'(next_length);
+    next_dequeued.deficit   = ready_context[0].deficit - DEFICIT_W'(next_length);
+    next_dequeued.tokens    = next_tokens_after[TOKEN_W-1:0];
+    next_dequeued.dequeued  = 1'b1;
+    next_dequeued.only_copy = 1'b0;
   end
 
   assign run_after = fit_run ? run_dequeued : next_dequeued;
@@ -882,7 +1021,7 @@ module numbat_visit
 
       if (dequeue) begin
         run_valid   <= 1'b1;
-        run_context <= run_after;
+        run_context <= held_update(run_after);
         if (continues) begin
           run_done    <= 1'b0;
           run_emptied <= 1'b0;
@@ -896,7 +1035,7 @@ module numbat_visit
         run_valid          <= 1'b1;
         run_done           <= 1'b0;
         run_emptied        <= 1'b0;
-        run_context        <= ready_context[0];
+        run_context        <= held_update(ready_context[0]);
         run_state          <= WORD_HELD;
         run_word           <= next_word_now;
         run_word.low.valid <= next_next[NODE_W];
@@ -934,36 +1073,34 @@ module numbat_visit
   logic [TOKEN_W:0]   closing_tokens_sum;
   logic [TOKEN_W-1:0] closing_tokens;
 
-  logic               closing_gated_clk;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      closing_valid <= 1'b0;
+      closing_valid   <= 1'b0;
+      closing_requeue <= 1'b0;
     end else begin
-      closing_valid <= run_leaves;
+      closing_valid   <= run_leaves;
+      closing_requeue <= requeue;
     end
   end
 
-  numbat_clock_gate u_closing_gate (
-    .clk       (clk),
-    .enable    (run_leaves),
-    .scan_en   (scan_en),
-    .gated_clk (closing_gated_clk)
-  );
-
-  always_ff @(posedge closing_gated_clk) begin
-    closing_emptied        <= run_done & run_emptied;
-    closing_context        <= run_context;
-    closing_context.tokens <= run_tokens_now;
+  always_ff @(posedge clk) begin
+    if (run_leaves) begin
+      closing_emptied        <= run_done & run_emptied;
+      closing_context        <= run_context;
+      closing_context.tokens <= run_tokens_now;
+    end
   end
 
-  assign closing_credit_hit = closing_valid & credit_valid & (credit_subscriber == closing_context.subscriber);
+  // A requeued subscriber leaves a refill in the mailbox for its next visit
+  assign closing_credit_hit = closing_valid & ~closing_requeue & credit_valid
+                            & (credit_subscriber == closing_context.subscriber);
   assign closing_tokens_sum = {closing_context.tokens[TOKEN_W-1], closing_context.tokens}
                          + (closing_credit_hit ? {1'b0, credit_value} : '0);
   assign closing_tokens     = (~closing_tokens_sum[TOKEN_W] & closing_tokens_sum[TOKEN_W-1])
                          ? TOKEN_W'(TOKEN_MAX) : closing_tokens_sum[TOKEN_W-1:0];
 
   assign writeback_valid      = closing_valid;
+  assign writeback_release    = closing_valid & ~closing_requeue;
   assign writeback_head       = closing_valid & closing_context.dequeued & ~closing_emptied;
   assign writeback_subscriber = closing_context.subscriber;
   assign writeback_node       = closing_context.node;
@@ -1021,7 +1158,8 @@ module numbat_visit
   end
 
   // Idle bypass into the pick stage
-  assign bypass_ok = ~pick_held & ~pick_valid
+  // A bypassed pick leaving for the table stage makes room for the next
+  assign bypass_ok = ~pick_valid & (~pick_held | (pick_bypass & pick_stage_free))
                    & ~link_holds_bypass
                    & ~holds(bypass_check_subscriber, holder_valid, holder_subscriber)
                    & ~(closing_valid & (closing_context.subscriber == bypass_check_subscriber));

@@ -41,34 +41,34 @@ fi
 
 [[ -r $log ]] || { echo "MULTICAST LATENCY FAIL: cannot read $log"; exit 1; }
 
-# Copy k must leave within 11 + k edges behind ineligible or dropped
-# members, and behind dequeued members for k of 0 and 1 only.
+# Copy k must leave within 11 + k edges behind every kind of predecessor,
+# and when a later copy joins its queue.
 awk '
 BEGIN {
-    split("dequeued ineligible dropped", kinds, " ")
+    split("dequeued ineligible dropped appended", kinds, " ")
     name["dequeued"] = "multicast_copy%d_latency_cycles"
     name["ineligible"] = "multicast_ineligible_copy%d_latency_cycles"
     name["dropped"] = "multicast_dropped_copy%d_latency_cycles"
+    name["appended"] = "multicast_appended_copy%d_latency_cycles"
 }
 $1 == "FIGURE" { value[$2] = $3 }
 END {
     status = 0
     printf "%-12s %2s %9s %6s %7s  %s\n", "Predecessors", "k", "Measured", "Bound", "Margin", "Result"
-    for (i = 1; i <= 3; i++) {
+    for (i = 1; i <= 4; i++) {
         kind = kinds[i]
         for (k = 0; k < 8; k++) {
             figure = sprintf(name[kind], k)
             bound = 11 + k
-            required = kind != "dequeued" || k <= 1
             if (!(figure in value) || value[figure] !~ /^[0-9]+$/) {
                 printf "%-12s %2d %9s %6d %7s  %s\n", kind, k, "missing", bound, "--", "MISSING"
                 status = 1
                 continue
             }
             margin = bound - value[figure]
-            result = margin >= 0 ? "met" : (required ? "MISSED" : "listed miss")
+            result = margin >= 0 ? "met" : "MISSED"
             printf "%-12s %2d %9d %6d %7d  %s\n", kind, k, value[figure], bound, margin, result
-            if (required && margin < 0)
+            if (margin < 0)
                 status = 1
         }
     }

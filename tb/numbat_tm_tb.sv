@@ -1634,12 +1634,20 @@ module numbat_tm_tb;
     drain();
 
     // Dequeue rate with 1 to 4 and 64 backlogged subscribers, quantum 64
-    // and 1,518 bytes, 64-byte copies
-    for (int variant = 0; variant < 2; variant++)
+    // and 1,518 bytes, 64-byte copies. A lone subscriber sending one 64-byte
+    // copy every two cycles spends 32,768 bytes in a sweep of 1,024 cycles,
+    // one more than its saturated tokens hold, so it falls out of
+    // eligibility now and then and its rate is printed only. With 63-byte
+    // copies it stays eligible and must keep the full rate.
+    for (int variant = 0; variant < 2; variant++) begin
       foreach (backlog_sizes[i]) begin
         backlog_rate(backlog_sizes[i] == 64 ? 100 : 90, backlog_sizes[i], variant == 0 ? 64 : 1518);
         drain();
       end
+      backlog_rate(90, 1, variant == 0 ? 63 : 1518, 63);
+      drain();
+    end
+    drr_rotation_changes(90);
     for (int s = 90; s < 94; s++)
       subscribers.push_back(s);
     set_limit(0, LIMIT_CEILING);
@@ -1709,8 +1717,9 @@ module numbat_tm_tb;
   // gets its quantum per round, so the bytes sent by any two subscribers
   // differ by at most a quantum and a copy. A visit of 64 subscribers with
   // a quantum of 1,518 bytes takes 24 copies, more than the 16 per queue
-  // that the node pool holds, so some of those queues empty in their visit.
-  task automatic backlog_rate(int base, int count, int quantum_bytes);
+  // that the node pool holds, so some of those queues empty in their visit,
+  // and the others keep the decisions busy.
+  task automatic backlog_rate(int base, int count, int quantum_bytes, int length = 64);
     localparam int WINDOW = 2000;
     longint start;
     longint window_start;
@@ -1725,7 +1734,7 @@ module numbat_tm_tb;
       set_subscriber(s, quantum_bytes, ALL_ONES_RATE);
       model.tokens_ample[s] = 1;
     end
-    set_limit(0, (quantum_bytes / 64 + 8) * 64);
+    set_limit(0, (quantum_bytes / length + 8) * length);
     flush_ingress();
     wait_eligible(base + count - 1);
 
@@ -1736,7 +1745,7 @@ module numbat_tm_tb;
     fewest = count;
     while (window_start < 0 || cycle < window_start + WINDOW) begin
       if (ingress.size() < 4)
-        void'(send(unicast_word(base + int'(pushed_count % count), handle(), 64, 0, 0)));
+        void'(send(unicast_word(base + int'(pushed_count % count), handle(), length, 0, 0)));
       if (window_start < 0 && cycle >= start + 400 && egress_copy_cycles.size() != 0) begin
         window_start = cycle;
         for (int s = base; s < base + count; s++)
@@ -1764,17 +1773,83 @@ module numbat_tm_tb;
     end
     sent.sort();
     rate = 1000.0 * copies / real'(WINDOW);
-    name = quantum_bytes == 64 ? "" : $sformatf("_quantum%0d", quantum_bytes);
-    $display("%0d backlogged, quantum %0d: fewest backlogged %0d, bytes sent per subscriber %0d to %0d",
-             count, quantum_bytes, fewest, sent[0], sent[count - 1]);
+    name = quantum_bytes == length ? "" : $sformatf("_quantum%0d", quantum_bytes);
+    if (length != 64)
+      name = {name, $sformatf("_length%0d", length)};
+    $display("%0d backlogged, quantum %0d, %0d-byte copies: fewest backlogged %0d, bytes sent per subscriber %0d to %0d",
+             count, quantum_bytes, length, fewest, sent[0], sent[count - 1]);
     $display("FIGURE backlog%0d%s_dequeues_per_kcycle %0.1f", count, name, rate);
-    if (count * (quantum_bytes / 64 + 8) <= NUM_NODES)
+    if (count > 1 || length < 64)
+      expect_true(rate >= 500.0, $sformatf("%0d backlogged subscribers get %0.1f dequeues per 1,000 cycles", count, rate));
+    if (count * (quantum_bytes / length + 8) <= NUM_NODES)
       expect_true(fewest == count, $sformatf("only %0d of %0d subscribers stayed backlogged", fewest, count));
-    expect_true(sent[count - 1] - sent[0] <= quantum_bytes + 64,
+    expect_true(sent[count - 1] - sent[0] <= quantum_bytes + length,
                 $sformatf("bytes sent by %0d backlogged subscribers with equal quanta differ by %0d", count,
                           sent[count - 1] - sent[0]));
     for (int s = base; s < base + count; s++)
       model.tokens_ample[s] = 0;
+  endtask
+
+  // Three subscribers rotate with a quantum of one 64-byte copy. A fourth
+  // joins them, then the first gets a quantum of three copies and the
+  // second a new rate, all while they rotate. Over the window that follows,
+  // every subscriber gets its quantum once per round, so the bytes sent
+  // divided by the quantum differ by at most two between any two of them,
+  // and the rate stays at one dequeue every two cycles.
+  task automatic drr_rotation_changes(int base);
+    localparam int WINDOW = 2000;
+    longint start;
+    longint window_start;
+    longint sent[4];
+    int quantum_of[4] = '{192, 64, 64, 64};
+    int copies;
+    real share[4];
+
+    for (int s = base; s < base + 4; s++) begin
+      set_subscriber(s, 64, ALL_ONES_RATE);
+      model.tokens_ample[s] = 1;
+    end
+    set_limit(0, 16 * 64);
+    flush_ingress();
+    wait_eligible(base + 3);
+
+    egress_copy_cycles.delete();
+    recording = 1;
+    start = cycle;
+    while (cycle < start + 1000 + WINDOW) begin
+      if (ingress.size() < 4)
+        void'(send(unicast_word(base + int'(pushed_count % (cycle < start + 300 ? 3 : 4)), handle(), 64, 0, 0)));
+      if (cycle == start + 500) begin
+        void'(send(write_word(TABLE_QUANTUM, base, 192)));
+        void'(send(write_word(TABLE_RATE, base + 1, ALL_ONES_RATE - 1)));
+      end
+      if (cycle == start + 1000) begin
+        window_start = cycle;
+        foreach (sent[i])
+          sent[i] = model.sent_bytes[base + i];
+      end
+      step(1);
+    end
+    recording = 0;
+
+    copies = 0;
+    foreach (egress_copy_cycles[i])
+      if (egress_copy_cycles[i] >= window_start && egress_copy_cycles[i] < window_start + WINDOW)
+        copies++;
+    foreach (sent[i])
+      share[i] = real'(model.sent_bytes[base + i] - sent[i]) / real'(quantum_of[i]);
+    $display("rotation with a joining subscriber and a quantum write: %0.1f, %0.1f, %0.1f and %0.1f quanta, %0d copies",
+             share[0], share[1], share[2], share[3], copies);
+    foreach (share[i])
+      foreach (share[j])
+        expect_true(share[i] - share[j] <= 2.0, $sformatf("subscriber %0d got %0.1f quanta against %0.1f for subscriber %0d",
+                                                          base + i, share[i], share[j], base + j));
+    expect_true(copies >= WINDOW / 2, $sformatf("%0d copies in %0d cycles of rotation", copies, WINDOW));
+    write_config(TABLE_QUANTUM, base, 64);
+    write_config(TABLE_RATE, base + 1, ALL_ONES_RATE);
+    for (int s = base; s < base + 4; s++)
+      model.tokens_ample[s] = 0;
+    drain();
   endtask
 
   // Subscriber 56 waits on a 1,500-byte copy with a quantum of 100 and
@@ -2262,19 +2337,18 @@ module numbat_tm_tb;
     drain_live();
 
     // Copy k of an 8-member group to empty, eligible subscribers, every
-    // predecessor dequeued. Copies from k = 2 on are a listed miss, because
-    // the egress takes one dequeue every two cycles and they leave no
-    // earlier than edge 10 + 2k.
+    // predecessor dequeued. Copies of one packet may leave in consecutive
+    // cycles, so each meets 11 + k.
     h = handle();
     void'(send(multicast_word(0, h, 64, 0)));
     drain_live();
     for (int k = 0; k < 8; k++) begin
       latency = model.copy_latency(h, 80 + k);
       $display("FIGURE multicast_copy%0d_latency_cycles %0d", k, latency);
-      expect_true(latency >= 0, $sformatf("copy %0d of a group never left", k));
-      if (k <= 1)
-        expect_true(latency <= LATENCY_TARGET + k, $sformatf("copy %0d of a group later than %0d cycles", k, LATENCY_TARGET + k));
+      expect_true(latency >= 0 && latency <= LATENCY_TARGET + k, $sformatf("copy %0d of a group later than %0d cycles", k, LATENCY_TARGET + k));
     end
+
+    multicast_burst_append(0, 80);
 
     // 256 backlogged subscribers with quantum of one copy, one group to 256 idle ones
     for (int i = 0; i < 4; i++)
@@ -2352,6 +2426,37 @@ module numbat_tm_tb;
     multicast_pointer_collision(LAST_MEMBER);
     write_config(TABLE_RATE, FROZEN_BASE, ALL_ONES_RATE);
     check_settled_tables(subscribers);
+  endtask
+
+  // Copy k of an 8-member group to empty, eligible subscribers, every
+  // predecessor dequeued, with a second copy to its subscriber accepted at
+  // every edge from 1 to 11 after the group descriptor. That copy is formed
+  // after the group's copies and joins copy k's queue, which can end the run
+  // of decisions in consecutive cycles. Copy k is printed as the latest over
+  // those edges, and the multicast latency script judges it.
+  task automatic multicast_burst_append(int group, int first_member);
+    longint latency;
+    longint worst;
+    longint index;
+    int h;
+
+    for (int k = 0; k < 8; k++) begin
+      worst = 0;
+      for (int delay = 0; delay <= 10; delay++) begin
+        drain_live();
+        h = handle();
+        index = send(multicast_word(group, h, 64, 0));
+        wait_taken(index);
+        step(delay);
+        void'(send(unicast_word(first_member + k, handle(), 64, 0, k)));
+        drain_live();
+        latency = model.copy_latency(h, first_member + k);
+        expect_true(latency >= 0, $sformatf("copy %0d of a group never left", k));
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("FIGURE multicast_appended_copy%0d_latency_cycles %0d", k, worst);
+    end
   endtask
 
   // A unicast, copy 0 of a one-member group and copy 1 behind an ineligible
