@@ -73,7 +73,36 @@ the cluster. Each port register more than 0.1 ns before the register mean
 now gets a clkbuf_1 of its own, about 0.3 ns. On R4's tree this delayed 70
 of 291 port registers.
 
-4. Not checked
+4. Leaf clusters
+================
+
+On R5's tree at global route, the worst path (ingress command word to the
+enqueue's lookup, -1.024 ns) was launched at 4.68 ns and captured at 3.85 ns.
+Its launch went through a level-four buffer driving 12 leaves over 0.465 pF
+(0.70 ns transition, 0.76 ns delay) to a leaf of 17 sinks, and its capture
+through a level-four buffer with 0.268 pF to a leaf of 4 sinks. Runs C5 to C8
+rebuilt the tree on R5's placement and stopped before timing repair, so that
+the trees alone are compared. Arrivals are at the register clock pins at ss,
+estimated from placement.
+
+====== ================================================ ========== =================== ============
+Run    Tree builder settings                            Mean       5% to 95% (max-min)  Setup WNS
+====== ================================================ ========== =================== ============
+C5     clusters of 20 within 80 um (R5)                 4.29 ns    0.74 ns (0.91 ns)   -3.613 ns
+C6     12 within 50 um, buffers every 80 um, balanced   7.9 ns     not taken           -3.289 ns
+C7     C5 with ``-balance_levels``                      4.22 ns    0.82 ns (0.99 ns)   -3.613 ns
+C8     12 within 50 um                                  4.22 ns    0.75 ns (1.05 ns)   -3.389 ns
+====== ================================================ ========== =================== ============
+
+C6 buffered the long wires and balanced the levels, and the arrivals rose
+to 7.87 ns with hold at -1.01 ns, so it was dropped. ``-balance_levels``
+changed no slack. Smaller clusters (C8) gave 0.22 ns on the worst path and
+are kept. C5's spread was taken by a separate script after the run and C7's
+and C8's within it, after the port-register buffers, so the spreads compare
+C7 with C8 only. The skew stays near 0.9 ns at the extremes, and the paths
+across it are left to timing repair.
+
+5. Not checked
 ==============
 
 None of these runs was routed by itself. The figures after routing are those

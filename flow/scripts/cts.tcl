@@ -169,7 +169,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join [concat $tree_nets $gated] " "] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 50 \
     -no_insertion_delay -apply_ndr none -repair_clock_nets
 
 foreach {inst place} $tap_places {

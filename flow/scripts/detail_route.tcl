@@ -64,13 +64,22 @@ check_placement -verbose
 set route_args [list -output_drc $reports/drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
+write_db [file rootname $::env(STAGE_OUT)]_routed.odb
+
 # Antennas
 # Each round puts a diode on every net still over the ratio and routes the
-# changed nets again.
+# changed nets again. The clock trunk's non-default rule is taken off first:
+# with it, the global router's incremental pass stopped with a heap underflow
+# (GRT-0183) on the routed design. Its wires keep their width.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 set round 0
 while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < 3} {
     puts "Antenna round $round: $violations nets over the ratio"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10 -allow_congestion
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route {*}$route_args
     incr round
 }
