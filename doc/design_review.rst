@@ -445,6 +445,18 @@ case has not been tested and stays open.
        the first-word entry and the running visit do. Section 8 states the
        miss. Listed.
      - Review bench run, not yet in the testbench
+   * - DR-50
+     - The refill match for the running subscriber is registered from a
+       prediction of the next run slot and mailbox. With no refill handed
+       over and no promotion, the prediction compares the mailbox subscriber
+       with the running subscriber, and that arm never gives a hit: a
+       matching refill already in the mailbox is taken in the same cycle,
+       and an empty run slot fills only on a promotion. The 9-bit compare
+       serves no function.
+     - minor
+     - Open. The arm is to be tied to 0 and its compare removed at the next
+       synthesis run.
+     - ``test=drr``, ``test=workload``
 
 Reviews of the RTL rounds
 =========================
@@ -465,3 +477,14 @@ Over 5,000 ACTIVE readbacks, 274 of them beside other traffic, and a core
 reset in mid-traffic gave no difference, and no fault was found. Scan and
 four-state behaviour were judged from the RTL and the kit's cell models, not
 simulated.
+
+Three further timing changes compute a subscriber compare one cycle early
+from the registers of the stage before and register it: the enqueue's match
+between the drop stage's copy and the copy behind it, the visit's match of a
+just-emptied queue against the copy entering the drop stage, and the visit's
+refill match for the running subscriber. They were reviewed in the same way,
+with every testbench run and ten random seeds passing and the new registers
+compared with the expressions they replace at every edge, and with an
+induction proof in Yosys of all three on the flattened design, the SRAMs and
+clock-gate cells left free. Reset was argued by hand. The review found no
+difference in function and the dead compare of DR-50.

@@ -37,6 +37,7 @@ module numbat_enqueue
   // Visit state that is newer than the head table
   input  logic                   visit_empty_valid,
   input  logic [SUB_W-1:0]       visit_empty_subscriber,
+  input  logic                   visit_empty_match,
   input  logic                   run_sent_valid,
   input  logic [SUB_W-1:0]       run_sent_subscriber,
   input  logic [BYTES_W-1:0]     run_sent,
@@ -149,6 +150,7 @@ module numbat_enqueue
   queue_state_t              s2_captured;
   logic                      s2_override_valid;
   logic [BYTES_W-1:0]        s2_override_sent;
+  logic                      s2_match_next;
 
   logic                      s3_valid;
   logic                      s3_committed;
@@ -339,6 +341,10 @@ module numbat_enqueue
   assign s1_from_writeback = push_writeback & (writeback_subscriber == s1_copy.dest);
   assign s1_from_fixup     = push_fixup & (s3_state.dest == s1_copy.dest);
 
+  // Stage 2 and the drop stage advance together, so their subscriber match
+  // is compared a cycle early to keep it off the allocation path
+  assign s2_match_next     = s2_copy_valid & (s2_copy.dest == s1_copy.dest);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid          <= 1'b0;
@@ -350,8 +356,10 @@ module numbat_enqueue
       s2_captured       <= '0;
       s2_override_valid <= 1'b0;
       s2_override_sent  <= '0;
+      s3_match          <= 1'b0;
     end else begin
       s2_valid          <= s1_valid;
+      s3_match          <= s2_match_next;
       s2_copy           <= s1_copy;
       s2_active_base    <= s1_active;
       s2_eligible       <= s1_eligible;
@@ -400,9 +408,8 @@ module numbat_enqueue
   assign tail_read     = queue_word_t'(tail_port1_q);
   assign head_read     = queue_word_t'(head_port1_q);
   assign s2_copy_valid = s2_valid & ~s2_copy.release_only;
-  assign s3_match      = s3_valid & (s3_state.dest == s2_copy.dest);
 
-  assign active_now = (s2_active_base & ~(visit_empty_valid & (visit_empty_subscriber == s2_copy.dest)))
+  assign active_now = (s2_active_base & ~(visit_empty_valid & visit_empty_match))
                     | (s3_match & s3_committed);
 
   always_comb begin
@@ -423,7 +430,7 @@ module numbat_enqueue
       sent = run_sent;
     end else if (writeback_valid & writeback_head & (writeback_subscriber == s2_copy.dest)) begin
       sent = writeback_sent;
-    end else if (fixup & (s3_state.dest == s2_copy.dest)) begin
+    end else if (fixup & s3_match) begin
       sent = s3_old_received;
     end else if (s3_match & s3_state.restart) begin
       sent = '0;

@@ -415,6 +415,7 @@ module numbat_tm
 
   logic                    visit_empty_valid;
   logic [SUB_W-1:0]        visit_empty_subscriber;
+  logic                    visit_empty_match;
   logic                    run_sent_valid;
   logic [SUB_W-1:0]        run_sent_subscriber;
   logic [BYTES_W-1:0]      run_sent;
@@ -557,6 +558,7 @@ module numbat_tm
     .sweeper_eligible_value      (sweeper_eligible_value),
     .visit_empty_valid           (visit_empty_valid),
     .visit_empty_subscriber      (visit_empty_subscriber),
+    .visit_empty_match           (visit_empty_match),
     .run_sent_valid              (run_sent_valid),
     .run_sent_subscriber         (run_sent_subscriber),
     .run_sent                    (run_sent),
@@ -751,6 +753,8 @@ module numbat_tm
     .head_pending_subscriber (head_pending_subscriber),
     .visit_empty_valid       (visit_empty_valid),
     .visit_empty_subscriber  (visit_empty_subscriber),
+    .empty_check_subscriber  (lookup_subscriber),
+    .visit_empty_match       (visit_empty_match),
     .run_sent_valid          (run_sent_valid),
     .run_sent_subscriber     (run_sent_subscriber),
     .run_sent                (run_sent),

@@ -39,6 +39,8 @@ module numbat_visit
   // State newer than the tables, for the enqueue
   output logic                   visit_empty_valid,
   output logic [SUB_W-1:0]       visit_empty_subscriber,
+  input  logic [SUB_W-1:0]       empty_check_subscriber,
+  output logic                   visit_empty_match,
   output logic                   run_sent_valid,
   output logic [SUB_W-1:0]       run_sent_subscriber,
   output logic [BYTES_W-1:0]     run_sent,
@@ -387,7 +389,6 @@ module numbat_visit
   assign restart_deficit = (restart_sum > {1'b0, restart_cap}) ? restart_cap : restart_sum[DEFICIT_W-1:0];
 
   // Refill credit, saturated before the charge
-  assign run_credit_hit    = run_valid & credit_valid & (credit_subscriber == run_context.subscriber);
   assign run_tokens_credit = {run_context.tokens[TOKEN_W-1], run_context.tokens}
                            + (run_credit_hit ? {1'b0, credit_value} : '0);
   assign run_tokens_now    = (~run_tokens_credit[TOKEN_W] & run_tokens_credit[TOKEN_W-1])
@@ -1051,16 +1052,20 @@ module numbat_visit
   assign run_sent_subscriber = run_context.subscriber;
   assign run_sent            = run_context.sent;
 
-  // Emptying and freed node
+  // Emptying and freed node. The match against the copy entering the
+  // enqueue's drop stage is registered here, so that stage tests the
+  // emptying without a subscriber compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_empty_valid      <= 1'b0;
       visit_empty_subscriber <= '0;
+      visit_empty_match      <= 1'b0;
       release_valid          <= 1'b0;
       release_node           <= '0;
     end else begin
       visit_empty_valid      <= dequeue & ~out_next[NODE_W];
       visit_empty_subscriber <= out_context.subscriber;
+      visit_empty_match      <= (out_context.subscriber == empty_check_subscriber);
       release_valid          <= dequeue;
       release_node           <= out_context.node;
     end
@@ -1154,6 +1159,41 @@ module numbat_visit
       credit_value      <= credit_amount;
     end else if (credit_taken) begin
       credit_valid <= 1'b0;
+    end
+  end
+
+  // Credit for the running subscriber, matched a cycle ahead from the next
+  // running subscriber and the next mailbox entry. The refill compare then
+  // stays out of the token test of the visit loop.
+  logic run_valid_next;
+  logic credit_valid_next;
+  logic credit_same_run;
+  logic credit_same_ready;
+  logic push_same_run;
+  logic push_same_ready;
+  logic run_credit_next;
+
+  assign run_valid_next    = dequeue | promote | (run_valid & ~run_leaves);
+  assign credit_valid_next = credit_push | (credit_valid & ~credit_taken);
+  assign credit_same_run   = (credit_subscriber == run_context.subscriber);
+  assign credit_same_ready = (credit_subscriber == ready_context[0].subscriber);
+  assign push_same_run     = (sweeper_subscriber == run_context.subscriber);
+  assign push_same_ready   = (sweeper_subscriber == ready_context[0].subscriber);
+
+  always_comb begin
+    case ({credit_push, promote})
+      2'b00:   run_credit_next = credit_same_run;
+      2'b01:   run_credit_next = credit_same_ready;
+      2'b10:   run_credit_next = push_same_run;
+      default: run_credit_next = push_same_ready;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_credit_hit <= 1'b0;
+    end else begin
+      run_credit_hit <= run_valid_next & credit_valid_next & run_credit_next;
     end
   end
 
