@@ -421,7 +421,8 @@ case has not been tested and stays open.
        26.
      - serious
      - Open. Listed as a miss with these figures.
-     - Review bench run, not yet in the testbench
+     - ``test=multicast`` (16-member group printed), multicast latency
+       script (fails)
    * - DR-47
      - Two backlogged subscribers whose visits end on a copy that does not
        fit: quanta 100 and 64 with 60- and 64-byte copies give 421.1
@@ -432,7 +433,7 @@ case has not been tested and stays open.
      - moderate
      - Open. The first word of a requeued subscriber would have to be read
        in the cycle in which it leaves. Listed as a miss.
-     - Review bench run, not yet in the testbench
+     - ``test=drr`` (421.0, 454.5 and 471.5 printed)
    * - DR-48
      - The sweeper's refill waits while the one-entry mailbox holds a refill
        for a subscriber that stands in a ready stage behind a long visit.
@@ -444,7 +445,8 @@ case has not been tested and stays open.
      - Open. The ready and flight contexts should take a waiting refill as
        the first-word entry and the running visit do. Section 8 states the
        miss. Listed.
-     - Review bench run, not yet in the testbench
+     - ``test=shaping`` (longest sweep 3,720 cycles or 1,177 ticks, 5 of 18
+       sweeps without credit, printed)
    * - DR-50
      - The refill match for the running subscriber is registered from a
        prediction of the next run slot and mailbox. With no refill handed

@@ -214,8 +214,8 @@ link word about four cycles later, which keeps one dequeue every two cycles
 with two to four backlogged subscribers whose visits end on their deficit.
 Where a visit ends on a copy that does not fit while the only other
 subscriber has one copy per visit, the requeued subscriber is ready a cycle
-late, and two such subscribers get 421.1 to 471.7 dequeues per 1,000 cycles
-(DR-47, listed). A refill for a requeued subscriber
+late, and two such subscribers get 421.0 to 471.5 dequeues per 1,000 cycles
+in ``test=drr`` (DR-47, listed). A refill for a requeued subscriber
 stays in the mailbox until its next visit takes it.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
@@ -784,8 +784,9 @@ takes no bursts. A refill also waits while the one-entry mailbox holds the
 refill of a subscriber that stands in a ready stage behind a long visit, and
 this case can stretch a sweep past the 1,024 ticks (3,236 cycles) that a
 credit step may span. Four backlogged subscribers at the largest quantum with
-a class limit of 250 copies gave a sweep of 4,172 cycles (1,319 ticks), and
-5 of 21 sweeps credited nothing. This is a listed miss (DR-48). At the start
+a class limit of 250 copies give a sweep of up to 3,720 cycles (1,177 ticks)
+in ``test=shaping``, and 5 of 18 sweeps credit nothing. This is a listed miss
+(DR-48). At the start
 of sweep k the synchronized
 timebase value ``T_k`` is latched, and subscriber i is credited with the
 amount below, computed in the second form::
@@ -1227,8 +1228,12 @@ the review findings that each checks.
        rewrite. 512-member walks stopped by the head write buffer at every
        phase. A unicast, copy 0 and copy 1 behind an ineligible copy 0, each
        followed by a second copy to the same subscriber accepted at every
-       edge from 2 to 10, within 11 + k.
-     - DR-06, DR-07, DR-19, DR-23, DR-30
+       edge from 2 to 10, within 11 + k. Every copy of the 8-member group,
+       printed for a later copy to each member accepted 1 to 11 edges after
+       the group. The copies of a group that names two members twice, of a
+       group with one member whose quantum is below the copy length, and of
+       a 16-member group to idle subscribers, each printed.
+     - DR-06, DR-07, DR-19, DR-23, DR-30, DR-45, DR-46
    * - ``test=drr``
      - One and two backlogged subscribers with a quantum of one copy, each
        copy leaving once and shares following the quanta. 64 backlogged
@@ -1251,8 +1256,12 @@ the review findings that each checks.
        and is asserted with 63-byte copies instead. Three rotating
        subscribers joined by a fourth, with a quantum and a rate write
        during the rotation, each served in proportion to its quantum at one
-       dequeue per two cycles.
-     - DR-09, DR-16, DR-17, DR-28, DR-29, DR-36
+       dequeue per two cycles. Two backlogged subscribers whose visits end
+       on a copy that does not fit (quanta of 100 and 64 bytes with 60- and
+       64-byte copies, 100 and 100 with 60-byte copies, 100 and 350 with
+       60- and 90-byte copies), each rate printed, with the rounds served
+       within two of each other.
+     - DR-09, DR-16, DR-17, DR-28, DR-29, DR-36, DR-47
    * - ``test=append``
      - An append moved over every edge from four before to four after the
        dequeue of a queue's only node, with one to three copies queued, then
@@ -1277,8 +1286,11 @@ the review findings that each checks.
      - One and two shaped subscribers over at least ten sweeps with the rate
        checked against the configured one. Deficit saturation of a shaped
        subscriber with small copies. A visit that ends on tokens at every
-       cycle around the hand-off of the next refill.
-     - DR-03, DR-14, DR-37
+       cycle around the hand-off of the next refill. Four backlogged
+       subscribers at the largest quantum with a class limit of 250 copies,
+       with the longest sweep and the sweeps that credit nothing printed,
+       measured from the refills of an idle subscriber at a rate of 256.
+     - DR-03, DR-14, DR-37, DR-48
    * - ``test=drops``
      - The largest class limit with 16,383-byte copies. Tail drop per class.
        Copies to 64 backlogged queues that fill the node pool, printed as
@@ -1310,10 +1322,11 @@ the review findings that each checks.
      - DR-01
    * - Multicast latency script
      - Runs ``test=multicast`` and tabulates copy k against 11 + k for the
-       three kinds of predecessor and for a later copy to the same
-       subscriber. Fails when a copy misses the bound, or when a figure is
-       missing.
-     - DR-06
+       three kinds of predecessor, for the repeated-member, short-quantum
+       and 16-member groups, and, as the worst case over members and
+       delays, for a later copy to one member. Fails when a copy misses the
+       bound, or when a figure is missing.
+     - DR-06, DR-45, DR-46
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --

@@ -100,6 +100,7 @@ module numbat_tm_tb;
   bit           recording;
   longint       descriptor_cycles[$];
   longint       egress_copy_cycles[$];
+  bit [63:0]    egress_copy_words[$];
 
   // Configuration mirror
   int           fanout_subscriber[NUM_FANOUT];
@@ -180,8 +181,10 @@ module numbat_tm_tb;
         model.drop(int'(drop_handle));
       if (out_valid === 1'b1 && out_ready) begin
         model.egress(out_data);
-        if (recording && out_data[63:62] == TYPE_UNICAST)
+        if (recording && out_data[63:62] == TYPE_UNICAST) begin
           egress_copy_cycles.push_back(cycle);
+          egress_copy_words.push_back(out_data);
+        end
       end
       model.check(!$isunknown({in_ready, out_valid, drop_valid}), "control output unknown after reset");
     end
@@ -1647,6 +1650,12 @@ module numbat_tm_tb;
       backlog_rate(90, 1, variant == 0 ? 63 : 1518, 63);
       drain();
     end
+    backlog_pair_rate(90, 100, 60, 64, 64);
+    drain();
+    backlog_pair_rate(90, 100, 60, 100, 60);
+    drain();
+    backlog_pair_rate(90, 100, 60, 350, 90);
+    drain();
     drr_rotation_changes(90);
     for (int s = 90; s < 94; s++)
       subscribers.push_back(s);
@@ -1788,6 +1797,71 @@ module numbat_tm_tb;
                           sent[count - 1] - sent[0]));
     for (int s = base; s < base + count; s++)
       model.tokens_ample[s] = 0;
+  endtask
+
+  // Two backlogged subscribers with their own quanta and copy lengths, each
+  // quantum between one and two copies, so that visits end on a copy that
+  // does not fit. The copy goes to whichever queue is shorter, and the class
+  // limit keeps both backlogged. The dequeue rate is printed, and the rounds
+  // served (bytes sent over the quantum) must stay within two of each other.
+  task automatic backlog_pair_rate(int base, int first_quantum, int first_length, int second_quantum,
+                                   int second_length);
+    localparam int WINDOW = 2000;
+    int quanta[2];
+    int lengths[2];
+    longint sent[2];
+    longint start;
+    longint window_start;
+    int copies;
+    int target;
+    real rate;
+    real rounds[2];
+
+    quanta = '{first_quantum, second_quantum};
+    lengths = '{first_length, second_length};
+    for (int i = 0; i < 2; i++) begin
+      set_subscriber(base + i, quanta[i], ALL_ONES_RATE);
+      model.tokens_ample[base + i] = 1;
+    end
+    set_limit(0, 24 * (first_length > second_length ? first_length : second_length));
+    flush_ingress();
+    wait_eligible(base + 1);
+
+    egress_copy_cycles.delete();
+    recording = 1;
+    start = cycle;
+    window_start = -1;
+    while (window_start < 0 || cycle < window_start + WINDOW) begin
+      if (ingress.size() < 2) begin
+        target = model.pending[base + 1].size() < model.pending[base].size() ? 1 : 0;
+        void'(send(unicast_word(base + target, handle(), lengths[target], 0, 0)));
+      end
+      if (window_start < 0 && cycle >= start + 400 && egress_copy_cycles.size() != 0) begin
+        window_start = cycle;
+        for (int i = 0; i < 2; i++)
+          sent[i] = model.sent_bytes[base + i];
+      end
+      step(1);
+    end
+    recording = 0;
+
+    copies = 0;
+    foreach (egress_copy_cycles[i])
+      if (egress_copy_cycles[i] >= window_start && egress_copy_cycles[i] < window_start + WINDOW)
+        copies++;
+    for (int i = 0; i < 2; i++)
+      rounds[i] = real'(model.sent_bytes[base + i] - sent[i]) / real'(quanta[i]);
+    rate = 1000.0 * copies / real'(WINDOW);
+    $display("2 backlogged, quanta %0d and %0d, %0d- and %0d-byte copies: %0.2f and %0.2f rounds",
+             first_quantum, second_quantum, first_length, second_length, rounds[0], rounds[1]);
+    $display("FIGURE backlog2_quantum%0d_%0d_length%0d_%0d_dequeues_per_kcycle %0.1f",
+             first_quantum, second_quantum, first_length, second_length, rate);
+    expect_true(rounds[0] > 0.0 && rounds[1] > 0.0, "a backlogged subscriber sent nothing in the window");
+    expect_true(rounds[0] - rounds[1] <= 2.0 && rounds[1] - rounds[0] <= 2.0,
+                $sformatf("rounds of two backlogged subscribers differ: %0.2f and %0.2f", rounds[0], rounds[1]));
+    for (int i = 0; i < 2; i++)
+      model.tokens_ample[base + i] = 0;
+    set_limit(0, LIMIT_CEILING);
   endtask
 
   // Three subscribers rotate with a quantum of one 64-byte copy. A fourth
@@ -2349,6 +2423,8 @@ module numbat_tm_tb;
     end
 
     multicast_burst_append(0, 80);
+    multicast_burst_members(0, 80);
+    multicast_long_group(10, 200);
 
     // 256 backlogged subscribers with quantum of one copy, one group to 256 idle ones
     for (int i = 0; i < 4; i++)
@@ -2429,33 +2505,138 @@ module numbat_tm_tb;
   endtask
 
   // Copy k of an 8-member group to empty, eligible subscribers, every
-  // predecessor dequeued, with a second copy to its subscriber accepted at
-  // every edge from 1 to 11 after the group descriptor. That copy is formed
-  // after the group's copies and joins copy k's queue, which can end the run
-  // of decisions in consecutive cycles. Copy k is printed as the latest over
-  // those edges, and the multicast latency script judges it.
+  // predecessor dequeued, with a second copy to one member accepted 1 to 11
+  // edges after the group descriptor. That copy is formed after the group's
+  // copies and joins its member's queue, which can end the run of decisions
+  // in consecutive cycles for the members behind it. Every copy of the group
+  // is printed for each member and delay, and the multicast latency script
+  // judges them.
   task automatic multicast_burst_append(int group, int first_member);
     longint latency;
-    longint worst;
+    longint worst[8];
     longint index;
     int h;
 
-    for (int k = 0; k < 8; k++) begin
-      worst = 0;
+    for (int k = 0; k < 8; k++)
+      worst[k] = 0;
+    for (int member = 0; member < 8; member++)
       for (int delay = 0; delay <= 10; delay++) begin
         drain_live();
         h = handle();
         index = send(multicast_word(group, h, 64, 0));
         wait_taken(index);
         step(delay);
-        void'(send(unicast_word(first_member + k, handle(), 64, 0, k)));
+        void'(send(unicast_word(first_member + member, handle(), 64, 0, member)));
         drain_live();
-        latency = model.copy_latency(h, first_member + k);
-        expect_true(latency >= 0, $sformatf("copy %0d of a group never left", k));
-        if (latency > worst)
-          worst = latency;
+        for (int k = 0; k < 8; k++) begin
+          latency = model.copy_latency(h, first_member + k);
+          expect_true(latency >= 0, $sformatf("copy %0d of a group never left", k));
+          $display("appended member %0d delay %0d: copy %0d left after %0d cycles", member, delay, k, latency);
+          if (latency > worst[k])
+            worst[k] = latency;
+        end
       end
-      $display("FIGURE multicast_appended_copy%0d_latency_cycles %0d", k, worst);
+    for (int k = 0; k < 8; k++)
+      $display("FIGURE multicast_appended_copy%0d_latency_cycles %0d", k, worst[k]);
+  endtask
+
+  // Two more groups to empty, eligible subscribers. The first names two
+  // members twice. A copy to a member named before joins a queue that is not
+  // empty, so the bound does not apply to it and it is printed without a
+  // figure. In the second, one member has a quantum below the copy length,
+  // which the bound also excludes, and the members behind it are judged.
+  task automatic multicast_burst_members(int group, int first_member);
+    localparam int SHORT_MEMBER = 3;
+    int offsets[8] = '{0, 1, 0, 2, 3, 2, 4, 5};
+    int members[8];
+    int occurrence[8];
+    int egress_count[int];
+    int h;
+    int s;
+    int n;
+    int left;
+    longint index;
+    longint accepted;
+    longint latency;
+
+    for (int k = 0; k < 8; k++) begin
+      members[k] = first_member + offsets[k];
+      occurrence[k] = 0;
+      for (int j = 0; j < k; j++)
+        if (members[j] == members[k])
+          occurrence[k]++;
+      set_fanout(300 + k, members[k], k);
+    end
+    set_group(9, 300, 8);
+    flush_ingress();
+    drain_live();
+    h = handle();
+    egress_copy_cycles.delete();
+    egress_copy_words.delete();
+    recording = 1;
+    index = send(multicast_word(9, h, 64, 0));
+    wait_taken(index);
+    accepted = last_taken_cycle;
+    drain_live();
+    recording = 0;
+
+    // Copies of one subscriber leave in order, so the nth copy of the packet
+    // to a subscriber is its nth naming in the group.
+    left = 0;
+    foreach (egress_copy_words[i]) begin
+      if (int'(egress_copy_words[i][19:0]) != h)
+        continue;
+      s = int'(egress_copy_words[i][58:50]);
+      n = egress_count.exists(s) ? egress_count[s] : 0;
+      egress_count[s] = n + 1;
+      for (int k = 0; k < 8; k++)
+        if (members[k] == s && occurrence[k] == n) begin
+          latency = egress_copy_cycles[i] - accepted;
+          left++;
+          if (n == 0)
+            $display("FIGURE multicast_repeated_copy%0d_latency_cycles %0d", k, latency);
+          else
+            $display("repeated member: copy %0d to subscriber %0d, named before, left after %0d cycles", k, s, latency);
+        end
+    end
+    expect_true(left == 8, $sformatf("%0d of 8 copies of a group naming two members twice left", left));
+    for (int e = 300; e < 308; e++)
+      set_fanout(e, e, (e * 37) % 16384);
+
+    write_config(TABLE_QUANTUM, first_member + SHORT_MEMBER, 32);
+    flush_ingress();
+    drain_live();
+    h = handle();
+    void'(send(multicast_word(group, h, 64, 0)));
+    drain_live();
+    for (int k = 0; k < 8; k++) begin
+      latency = model.copy_latency(h, first_member + k);
+      expect_true(latency >= 0, $sformatf("copy %0d of a group never left", k));
+      if (k == SHORT_MEMBER)
+        $display("short quantum: copy %0d, quantum 32 for a 64-byte copy, left after %0d cycles", k, latency);
+      else
+        $display("FIGURE multicast_short_quantum_copy%0d_latency_cycles %0d", k, latency);
+    end
+    write_config(TABLE_QUANTUM, first_member + SHORT_MEMBER, 64);
+    flush_ingress();
+  endtask
+
+  // Copy k of a 16-member group to empty, eligible subscribers, printed for
+  // the multicast latency script.
+  task automatic multicast_long_group(int group, int first_member);
+    int h;
+    longint latency;
+
+    set_group(group, first_member, 16);
+    flush_ingress();
+    drain_live();
+    h = handle();
+    void'(send(multicast_word(group, h, 64, 0)));
+    drain_live();
+    for (int k = 0; k < 16; k++) begin
+      latency = model.copy_latency(h, first_member + k);
+      expect_true(latency >= 0, $sformatf("copy %0d of a 16-member group never left", k));
+      $display("FIGURE multicast_group16_copy%0d_latency_cycles %0d", k, latency);
     end
   endtask
 
@@ -3074,7 +3255,118 @@ module numbat_tm_tb;
     write_config(TABLE_RATE, 33, ALL_ONES_RATE);
     shaping_refill_at_visit_end(38);
     subscribers.push_back(38);
+    shaping_long_visits('{170, 298, 426, 42});
+    subscribers.push_back(170);
+    subscribers.push_back(298);
+    subscribers.push_back(426);
+    subscribers.push_back(42);
     check_settled_tables(subscribers);
+  endtask
+
+  // Four backlogged subscribers at the largest quantum, spread over the
+  // sweep order, fed in rotation with a class limit of 250 copies, so that
+  // visits last hundreds of cycles and can end on tokens. Subscriber 0 is
+  // idle at a rate of 256, one byte per tick, so each refill it gets is the
+  // length in ticks of the sweep before, and it lands at the start of its
+  // sweep. Its tokens are read about every 64 cycles. A sweep that follows
+  // one of 1,024 ticks or more credits nothing, and its place shows as a gap
+  // between two refills that is longer than the second refill accounts for.
+  // The longest sweep and the sweeps without credit are printed.
+  task automatic shaping_long_visits(int members[4]);
+    localparam int WINDOW = 40000;
+    localparam int MARKER = 0;
+    localparam int READ_SPACING = 64;
+    real tick_cycles;
+    longint start;
+    longint last_read;
+    longint serial;
+    longint next_serial;
+    longint refill_cycles[$];
+    int refill_ticks[$];
+    int tokens;
+    int last_tokens;
+    int target;
+    int gap;
+    int rest;
+    int missed;
+    int ambiguous;
+    int longest_cycles;
+    int longest_ticks;
+
+    tick_cycles = REF_PERIOD_NS / clk_period;
+    set_subscriber(MARKER, 64, 256);
+    foreach (members[i]) begin
+      set_subscriber(members[i], QUANTUM_MAX, ALL_ONES_RATE);
+      model.tokens_ample[members[i]] = 0;
+    end
+    set_limit(0, 250 * 64);
+    flush_ingress();
+    wait_eligible(members[3]);
+
+    start = cycle;
+    last_read = cycle;
+    next_serial = model.read_serial;
+    serial = next_serial;
+    last_tokens = -1;
+    target = 0;
+    while (cycle < start + WINDOW) begin
+      if (ingress.size() < 2) begin
+        if (serial == next_serial && cycle - last_read >= READ_SPACING) begin
+          void'(send(read_word(TABLE_RATE, MARKER)));
+          serial++;
+          last_read = cycle;
+        end else begin
+          void'(send(unicast_word(members[target], handle(), 64, 0, 0)));
+          target = (target + 1) % 4;
+        end
+      end
+      step(1);
+      while (model.has_response(next_serial)) begin
+        tokens = token_field(model.responses[next_serial]);
+        if (last_tokens >= 0 && tokens > last_tokens) begin
+          refill_cycles.push_back(cycle);
+          refill_ticks.push_back(tokens - last_tokens);
+        end
+        last_tokens = tokens;
+        next_serial++;
+      end
+    end
+    expect_true(refill_cycles.size() >= 4, $sformatf("only %0d refills of the idle subscriber seen", refill_cycles.size()));
+
+    // Sweep lengths between refills
+    longest_ticks = 0;
+    missed = 0;
+    ambiguous = 0;
+    foreach (refill_ticks[i])
+      if (refill_ticks[i] > longest_ticks)
+        longest_ticks = refill_ticks[i];
+    longest_cycles = int'(longest_ticks * tick_cycles);
+    for (int i = 1; i < refill_cycles.size(); i++) begin
+      gap = int'(refill_cycles[i] - refill_cycles[i - 1]);
+      rest = gap - int'(refill_ticks[i] * tick_cycles);
+      if (rest > int'(512 * tick_cycles)) begin
+        missed++;
+        if (rest >= int'(2 * 1024 * tick_cycles))
+          ambiguous++;
+        if (rest > longest_cycles) begin
+          longest_cycles = rest;
+          longest_ticks = int'(rest / tick_cycles);
+        end
+      end
+      $display("refill %0d at cycle %0d: %0d ticks, %0d cycles after the last, %0d cycles not credited",
+               i, refill_cycles[i], refill_ticks[i], gap, rest > int'(512 * tick_cycles) ? rest : 0);
+    end
+    // A gap of two sweeps of 1,024 ticks or more is counted as one sweep
+    if (ambiguous != 0)
+      $display("%0d gaps between refills could hold more than one sweep without credit", ambiguous);
+    $display("FIGURE long_visit_sweeps %0d", refill_cycles.size() - 1 + missed);
+    $display("FIGURE long_visit_sweep_longest_cycles %0d", longest_cycles);
+    $display("FIGURE long_visit_sweep_longest_ticks %0d", longest_ticks);
+    $display("FIGURE long_visit_sweeps_without_credit %0d", missed);
+
+    write_config(TABLE_RATE, MARKER, 0);
+    set_limit(0, LIMIT_CEILING);
+    drain();
   endtask
 
   // A lone subscriber at the largest rate spends its tokens below zero with
