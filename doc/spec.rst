@@ -1343,6 +1343,28 @@ the review findings that each checks.
        including the macro pins, IR drop, DRC and LVS.
      - DR-12
 
+The mutants check of sign-off leaves eight survivors on the RTL. Six of them
+cannot change a port, as the table below argues by hand (no formal proof was
+run). Mutants 107 and 109 move one internal SRAM port slot by a cycle. No
+bench run showed a port effect of either, and neither has a test or a proof,
+so both are listed.
+
+======= ============================================ =============================================
+Mutant  Change                                       Reason it cannot change a port
+======= ============================================ =============================================
+9       timebase Gray count reset value, bit 8        held only while the running flag, which
+                                                     crosses beside it, is 0, and no credit uses
+                                                     a sample without the flag
+23, 101 free list ``take_overflow`` factor            differs only with the overflow queue holding
+                                                     a node and the ready FIFO empty, a state
+                                                     that induction shows unreachable
+26      ingress ``entry_group`` write address, bit 0  affects a placeholder group that is never
+                                                     read while valid
+28      visit ``visit_empty_subscriber`` not reset    every reader also needs the reset valid bit
+102     enqueue ``emit_allowed`` without the walk     no word is accepted while the memory walk
+                                                     runs, since ``in_ready`` stays 0
+======= ============================================ =============================================
+
 14. Industrial-temperature stepping
 ===================================
 
