@@ -9,141 +9,455 @@ set reports [file dirname [file dirname $::env(STAGE_OUT)]]/reports/eco
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
-# Routed base database
+# Corners and modes
 # ------------------------------------------------------------------------------
-# The flow constraints leave the scan enable free, so the shift paths get
-# their hold repair too. The stepping file raises the hold uncertainty and
-# tightens the transition limit.
-load_views
+# Both modes are timed at the three sign-off corners in one session. Each
+# corner starts from the parasitics that the base revision's sign-off run
+# extracted from this database.
+set corners {
+    ss_100C_1v60 rules.openrcx.sky130A.max.calibre
+    tt_025C_1v80 rules.openrcx.sky130A.nom.calibre
+    ff_n40C_1v95 rules.openrcx.sky130A.min.calibre
+}
+set modes [list \
+    func  [list $::env(SDC_FUNC_FILE) $::env(SDC_STEPPING_FILE)] \
+    shift [list flow/sdc/numbat_tm_shift.sdc $::env(SDC_STEPPING_FILE)]]
+set cell_libs       $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules_dir       $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set base_parasitics [expr {[info exists ::env(BASE_PARASITICS)] ? $::env(BASE_PARASITICS) \
+                                                                : "build/signoff/numbat_tm/parasitics"}]
+
+dict for {corner rules} $corners {
+    read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+}
+foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty $lib
+}
 read_db $::env(STAGE_IN)
 set_dont_use_cells
-read_constraints $::env(SDC_FILE)
-read_constraints $::env(SDC_STEPPING_FILE)
-set_layer_settings
-set_propagated_clock [all_clocks]
 
-set base [file rootname $::env(STAGE_IN)]
-foreach corner {slow fast} {
-    read_spef -corner $corner ${base}_$corner.spef
+dict for {corner rules} $corners {
+    set spef $base_parasitics/$corner.spef
+    if {![file exists $spef]} {
+        error "$spef is missing: run the base revision's sign-off first"
+    }
+    read_spef -name $corner $spef
 }
-report_corners
-report_check_types -max_slew -violators > $reports/slew_before.rpt
 
+# A name in the constraints that matches nothing stops the stage, as in
+# read_constraints. The mean-arrival helper refuses a second input delay on a
+# port that already has one with a reference pin, and it keeps one record for
+# the session, so the record is cleared before each mode is read.
+proc read_mode {mode files} {
+    rename ::sta::sta_warn ::sta::sta_warn_unchecked
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            error "STA-$id $message (constraint matches nothing)"
+        }
+        ::sta::sta_warn_unchecked $id $message
+    }
+    if {[namespace exists ::clock_arrival]} {
+        set ::clock_arrival::referenced {}
+    }
+    set failed 0
+    foreach sdc $files {
+        if {[set failed [catch {read_sdc -mode $mode $sdc} result]]} break
+    }
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_unchecked ::sta::sta_warn
+    if {$failed} {
+        error "reading $sdc: $result"
+    }
+}
+
+dict for {mode files} $modes {
+    set_mode $mode
+    dict for {corner rules} $corners {
+        define_scene ${mode}_$corner -mode $mode -spef $corner \
+            -liberty [concat $cell_libs/sky130_fd_sc_hd__$corner.lib $::env(ADDITIONAL_LIBS)]
+    }
+    read_mode $mode $files
+}
+
+# Every driver without parasitics must be one that drives nothing, or the
+# parasitics belong to another database.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set block [ord::get_db_block]
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+        error "$name drives a net without base parasitics ($base_parasitics)"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Wire estimate
+# ------------------------------------------------------------------------------
+# New and changed nets are estimated from their Steiner trees with the wire
+# RC that the flow fitted to the sign-off extraction. The fit is given for the
+# flow's slow and fast corners. Each applies to the scenes of its corner in
+# both modes, and the typical corner takes the slow fit.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set fitted_corners {slow {ss_100C_1v60 tt_025C_1v80} fast {ff_n40C_1v95}}
+set fit [open flow/layer_rc.tcl]
+foreach line [split [read $fit] \n] {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+-corner\s+(\S+)\s+(.*)$} $line match command corner arguments]} continue
+    foreach target [dict get $fitted_corners $corner] {
+        foreach mode [dict keys $modes] {
+            $command -corner ${mode}_$target {*}$arguments
+        }
+    }
+}
+close $fit
+foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The changed nets are routed globally with the resources that the flow's
+# global route allows, against the base's stored routes.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+proc report_scenes {title file} {
+    set channel [open $file a]
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        set line [format "%-10s %-20s  setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $title $name \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $line
+        puts $channel $line
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100000 -no_line_splits
+    set text [sta::redirect_string_end]
+    set line [format "%-10s pins over a slew, capacitance or fanout limit: %d" $title \
+        [regexp -all {\(VIOLATED\)} $text]]
+    puts $line
+    puts $channel $line
+    close $channel
+}
+
+# Worst setup slack of every endpoint over all modes and corners
+proc endpoint_slacks {} {
+    set slacks [dict create]
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+        set pin  [get_full_name [$end pin]]
+        set time [sta::time_sta_ui [$end slack]]
+        if {![dict exists $slacks $pin] || [dict get $slacks $pin] > $time} {
+            dict set slacks $pin $time
+        }
+    }
+    return $slacks
+}
+
+# Nets of the pins over a slew or capacitance limit
+proc electrical_nets {} {
+    set nets [dict create]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -no_line_splits
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line match name]} continue
+        set pin [get_pins -quiet $name]
+        set term [expr {[llength $pin] ? [sta::sta_to_db_pin $pin] : [[ord::get_db_block] findBTerm $name]}]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            dict set nets [[$term getNet] getName] [$term getNet]
+        }
+    }
+    return $nets
+}
+
+# Nets over the antenna ratio, from the report of check_antennas
+proc antenna_nets {report} {
+    check_antennas -report_file $report
+    set nets [dict create]
+    set channel [open $report]
+    foreach {match name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+        dict set nets $name 1
+    }
+    close $channel
+    return $nets
+}
+
+set summary $reports/timing.rpt
+file delete $summary
+report_scenes base $summary
+set base_slacks [endpoint_slacks]
+report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $reports/electrical_base.rpt
+set base_antennas [antenna_nets $reports/antennas_base.rpt]
+puts "Base: [dict size $base_antennas] nets over the antenna ratio"
+
+# Master, place and orientation of every cell and macro before the ECO
 remove_fillers
-
-# Master and place of every cell and macro before the ECO
-set block  [ord::get_db_block]
 set before [dict create]
 set macros [dict create]
 foreach inst [$block getInsts] {
+    set place [list [$inst getLocation] [$inst getOrient]]
     if {[[$inst getMaster] isBlock]} {
-        dict set macros [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+        dict set macros [$inst getName] $place
         continue
     }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}$place]
 }
-set start_cells [dict size $before]
 
 # ------------------------------------------------------------------------------
-# Repair
+# Tap reach
 # ------------------------------------------------------------------------------
-# The 1.0 ns transition limit first, then hold at the raised uncertainty.
-# The hold margin covers the step from the estimate to extraction. Setup is
-# repaired only where the new cells cost it.
-set hold_margin 0.02
-
-global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_UTILIZATION)
-
-# ------------------------------------------------------------------------------
-# Legalization
-# ------------------------------------------------------------------------------
-# Unchanged cells are locked, so only new and resized cells move.
-set touched {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend touched $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend touched $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Routing of the changed nets
-# ------------------------------------------------------------------------------
-# Every net on a new, resized or moved cell loses its wires, and so does every
-# net on a cell beside one. Old wires next to a new cell can leave a
-# neighbour's pin with no access point, which stops the router (DRT-1231).
-set bin_size [expr {20 * [$block getDbUnitsPerMicron]}]
-set reach    [expr {5 * [$block getDbUnitsPerMicron]}]
-set bins     [dict create]
-set changed  {}
+# A cell must lie within 15 um of a tap along both of its wells, and a row
+# shares one well with each neighbour. Stretches of row whose centre lies
+# over 14 um from the taps of either well, less the cells already there, get
+# a placement blockage while the ECO places cells, so new cells go where
+# rows have taps within reach.
+set dbu       [$block getDbUnitsPerMicron]
+set tap_reach [expr {14 * $dbu}]
+set tap_rows  [dict create]
+set occupied  [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" $inst
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
-        || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        lappend changed $inst
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        dict lappend tap_rows [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
     }
 }
-set rerouted [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-        for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-            if {![dict exists $bins "$bx,$by"]} continue
-            foreach other [dict get $bins "$bx,$by"] {
-                set obox [$other getBBox]
-                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial]} continue
-                    dict set rerouted [$net getName] $net
-                }
+
+proc out_of_reach {taps x0 x1 reach} {
+    set gaps {}
+    set from $x0
+    foreach tap [lsort -integer $taps] {
+        if {$tap - $reach > $from} {
+            lappend gaps [list $from [expr {min($x1, $tap - $reach)}]]
+        }
+        set from [expr {max($from, $tap + $reach)}]
+    }
+    if {$from < $x1} {
+        lappend gaps [list $from $x1]
+    }
+    return $gaps
+}
+
+proc free_parts {gap cells} {
+    lassign $gap from x1
+    set parts {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell c0 c1
+        if {$c1 <= $from || $c0 >= $x1} continue
+        if {$c0 > $from} {
+            lappend parts [list $from $c0]
+        }
+        set from [expr {max($from, $c1)}]
+    }
+    if {$from < $x1} {
+        lappend parts [list $from $x1]
+    }
+    return $parts
+}
+
+set blockages {}
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set y0    [$box yMin]
+    set y1    [$box yMax]
+    set own   [expr {[dict exists $tap_rows $y0] ? [dict get $tap_rows $y0] : {}}]
+    set cells [expr {[dict exists $occupied $y0] ? [dict get $occupied $y0] : {}}]
+    foreach neighbour [list [expr {2 * $y0 - $y1}] $y1] {
+        set taps $own
+        if {[dict exists $tap_rows $neighbour]} {
+            lappend taps {*}[dict get $tap_rows $neighbour]
+        }
+        foreach gap [out_of_reach $taps [$box xMin] [$box xMax] $tap_reach] {
+            foreach part [free_parts $gap $cells] {
+                lassign $part x0 x1
+                lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
             }
         }
     }
 }
-dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts "Tap reach: [llength $blockages] row stretches blocked"
+
+# ------------------------------------------------------------------------------
+# Procedures of a round
+# ------------------------------------------------------------------------------
+# Cells that a step must not move are locked around its legalization.
+proc lock_cells {keep} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {$keep eq "all" || ([dict exists $keep $name] && [lindex [dict get $keep $name] 0] eq [[$inst getMaster] getName])} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-puts "Nets rerouted: [dict size $rerouted]"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-global_connect
+# repair_timing takes the parasitics of a routed design as extracted and
+# estimates no net that it changes, so the routed state is hidden from it.
+proc repair_timing_estimated {args} {
+    rename ::design_is_routed ::design_is_routed_as_built
+    proc ::design_is_routed {args} { return 0 }
+    set failed [catch {repair_timing {*}$args} result]
+    rename ::design_is_routed {}
+    rename ::design_is_routed_as_built ::design_is_routed
+    if {$failed} {
+        error $result
+    }
+}
+
+# Setup is repaired only where the ECO made it worse: below zero at an
+# endpoint that the base meets, and below the base's own slack by more than
+# the tolerance at one that the base misses. The base's own misses are left
+# alone. Each data cell on such an endpoint's worst path is tried at the
+# larger sizes of its family, and a size is kept only where the endpoint
+# gains. The resizer's own single-endpoint repair crashes in its buffering
+# move here.
+proc worsened {slacks tolerance} {
+    set found [dict create]
+    dict for {pin slack} $slacks {
+        if {![dict exists $::base_slacks $pin]} continue
+        set base [dict get $::base_slacks $pin]
+        if {($base >= 0 && $slack < 0) || ($base < 0 && $slack < $base - $tolerance)} {
+            dict set found $pin $slack
+        }
+    }
+    return $found
+}
+
+# Cells added, resized or moved against the base, as sign-off counts them
+# (antenna diodes, taps, fill and decap aside), and the standard cells placed
+proc touched_cells {} {
+    set placed  0
+    set touched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {__(fill|tapvpwrvgnd|decap)_} $master]} continue
+        incr placed
+        set name [$inst getName]
+        if {![dict exists $::before $name]} {
+            if {![string match *__diode_* $master]} { incr touched }
+            continue
+        }
+        lassign [dict get $::before $name] old_master location orient
+        if {$old_master ne $master} { incr touched }
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr touched }
+    }
+    list $touched $placed
+}
+
+# The worst losses are repaired first, and the repair stops where the cells
+# that it resizes would take the ECO past its share of the standard cells.
+# A resized cell is counted as moved too, since legalization often moves it.
+proc repair_worsened {tolerance} {
+    lassign [touched_cells] touched placed
+    set budget [expr {int($::cell_share * $placed) - $touched}]
+    set losses {}
+    dict for {pin slack} [worsened [endpoint_slacks] $tolerance] {
+        lappend losses [list $pin $slack [expr {[dict get $::base_slacks $pin] - $slack}]]
+    }
+    set worse 0
+    foreach loss [lsort -real -decreasing -index 2 $losses] {
+        lassign $loss pin slack
+        set base   [dict get $::base_slacks $pin]
+        set target [expr {$base >= 0 ? 0.0 : $base - $tolerance}]
+        set found  $slack
+        set end    [get_pins -quiet $pin]
+        if {![llength $end]} continue
+        set path   [[lindex [sta::find_timing_paths -to $end -path_delay max] 0] path]
+        incr worse
+        foreach stage [$path pins] {
+            if {$slack >= $target || $budget < 2} break
+            if {[get_property $stage direction] ne "output" || [$stage is_top_level_port] || [sta::is_clock $stage]} continue
+            set inst [$stage instance]
+            if {![regexp {^(sky130_fd_sc_hd__.*)_([0-9]+)$} [get_name [$inst liberty_cell]] match family drive]} continue
+            set sizes {}
+            foreach cell [get_lib_cells */${family}_*] {
+                regexp {_([0-9]+)$} [get_name $cell] match size
+                if {$size > $drive} {
+                    dict set sizes $size [get_name $cell]
+                }
+            }
+            set original [get_name [$inst liberty_cell]]
+            set kept     $original
+            foreach size [lsort -integer [dict keys $sizes]] {
+                replace_cell $inst [dict get $sizes $size]
+                set now [get_property $end slack_max]
+                if {$now > $slack + 0.001} {
+                    set slack $now
+                    set kept  [dict get $sizes $size]
+                }
+            }
+            replace_cell $inst $kept
+            set name [[sta::sta_to_db_inst $inst] getName]
+            if {$kept ne $original && [dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq $original} {
+                incr budget -2
+            }
+        }
+        puts [format "Setup at %s: base %.3f ns, ECO %.3f ns, repaired %.3f ns" $pin $base $found $slack]
+    }
+    puts "Endpoints that the ECO made worse: $worse, cells left in the ECO's share: $budget"
+}
+
+# A diode beside each gate pin over the antenna ratio on the given nets
+proc insert_diodes {report nets} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set net ""
+    set pin ""
+    set inserted 0
+    foreach line $lines {
+        if {[regexp {^Net: (\S+)} $line match net]} {
+            set pin ""
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line match pin]} continue
+        if {$pin eq "" || ![string match *VIOLATED* $line] || ![dict exists $nets $net]} continue
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set term  [string range $pin [expr {$slash + 1}] end]
+        set pin   ""
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term]
+        set box   [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master ECO_ANTENNA_[incr ::diodes_inserted]]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        incr inserted
+    }
+    puts "Diodes inserted: $inserted"
+}
 
 # The router can stop on a pin of an untouched net that has lost its access
 # point (DRT-1231). That net loses its wires too, and the router starts again.
-set route_args [list -output_drc $reports/drc.rpt -verbose 1]
-proc route_changed {route_args} {
+proc route_changed {} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
+        set failed [catch {detailed_route -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             return
@@ -151,9 +465,11 @@ proc route_changed {route_args} {
         if {![regexp {Pin (\S+) does not have access point} $log match pin]} {
             error $message
         }
-        set pin  [string map {\\ ""} $pin]
-        set cut  [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
         if {$inst eq "NULL"} {
             error $message
         }
@@ -167,18 +483,210 @@ proc route_changed {route_args} {
     }
     error "detailed route stopped five times on pins without access"
 }
-route_changed $route_args
 
-# Rerouted long nets can break the antenna rule again.
-set round 0
-while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < 3} {
-    puts "Antenna round $round: $violations nets over the ratio"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
-    route_changed $route_args
-    incr round
+# Parasitics of a routed round, extracted as sign-off extracts them and read
+# in place of the estimates. Extraction rewrites the wires without the
+# router's patches, so it runs on a copy of the database in a session of its
+# own.
+proc extract_round {round} {
+    set folder $::reports/round$round
+    file mkdir $folder
+    write_db $folder/routed.odb
+    set rules {}
+    dict for {corner file} $::corners {
+        lappend rules $corner $::rules_dir/$file
+    }
+    set ::env(ROUND_DB)    $folder/routed.odb
+    set ::env(ROUND_DIR)   $folder
+    set ::env(ROUND_RULES) $rules
+    exec openroad -exit -no_splash -threads $::env(THREADS) eco/extract.tcl >& $folder/extract.log
+    dict for {corner file} $::corners {
+        read_spef -name $corner $folder/$corner.spef
+    }
 }
-global_connect
 
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+# A round repairs on the parasitics it has, legalizes the new and resized
+# cells, routes the changed nets and extracts them. A second round repairs
+# what the extraction still shows.
+set slew_margin      5
+set hold_margin      {0.04 0.03}
+set setup_tolerance  0.10
+set cell_share       0.029
+set diodes_inserted  0
+
+for {set round 1} {$round <= 2} {incr round} {
+    set start [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # The last round's detours are routed again, so they are judged by their
+    # estimate rather than their detour.
+    est::set_parasitics_src placement
+    if {$round > 1} {
+        dict for {name net} $detours {
+            if {[$block findNet $name] ne "NULL"} {
+                est::estimate_parasitic_net [get_nets $name]
+            }
+        }
+        sta::delays_invalid
+    }
+
+    # Repair
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $::env(MAX_UTILIZATION)
+    set hold_args [list -hold -hold_margin [lindex $hold_margin $round-1] -max_utilization $::env(MAX_UTILIZATION)]
+    repair_timing_estimated {*}$hold_args
+
+    # Where the base misses setup at an endpoint that misses hold, the hold
+    # repair is allowed to cost setup, and the setup repair then wins back
+    # what it can.
+    repair_timing_estimated {*}$hold_args -allow_setup_violations
+    repair_worsened $setup_tolerance
+    repair_timing_estimated {*}$hold_args
+    report_scenes "round$round" $summary
+
+    # Nets still over a limit that no repair changed are routed again, since
+    # their routes (up to four times their bounding box on the base) cause it,
+    # and so are the last round's detours.
+    set unchanged_nets [dict create]
+    dict for {name net} [electrical_nets] {
+        set touched 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $start [$inst getName]]
+                || [lindex [dict get $start [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+                set touched 1
+            }
+        }
+        if {!$touched && ![$net isSpecial]} {
+            dict set unchanged_nets $name $net
+        }
+    }
+    if {$round > 1} {
+        dict for {name net} $detours {
+            if {[$block findNet $name] ne "NULL"} {
+                dict set unchanged_nets $name $net
+            }
+        }
+    }
+    puts "Round $round: [dict size $unchanged_nets] nets that no repair changed are routed again"
+
+    # Legalization
+    # Cells that this round left as they were are locked, so only new and
+    # resized cells move.
+    set locked [lock_cells $start]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    unlock $locked
+    check_placement -verbose
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![dict exists $start $name]
+            || [dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed $inst
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    est::estimate_parasitic_net [get_nets [$net getName]]
+                }
+            }
+        }
+    }
+    sta::delays_invalid
+    report_scenes "round$round/placed" $summary
+
+    # Routing of the changed nets
+    set rerouted $unchanged_nets
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] $net
+            }
+        }
+    }
+    set estimated [dict create]
+    dict for {name net} $rerouted {
+        dict set estimated $name [[get_nets $name] capacitance [sta::find_scene [lindex [sta::scenes] 0]] max]
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Round $round: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$round.rpt
+    global_connect
+    route_changed
+
+    # Rerouted long nets can break the antenna rule again. Only nets that
+    # the base meets get diodes, one at each gate over the ratio and round,
+    # and clock nets get none, since the clock tree is frozen.
+    # repair_antennas treats the base's own violators too, and with their
+    # thousand diodes its global route crashed (GRT-0183) after dropping the
+    # clock trunk's wide-wire rule.
+    for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
+        set report $reports/antennas_${round}_$antenna_round.rpt
+        set new_antennas [dict filter [dict remove [antenna_nets $report] {*}[dict keys $base_antennas]] \
+                              script {name x} {expr {[set net [$block findNet $name]] eq "NULL" || [$net getSigType] ne "CLOCK"}}]
+        puts "Antenna round $antenna_round: [dict size $new_antennas] signal nets over the ratio that the base meets"
+        if {![dict size $new_antennas]} break
+        global_route -start_incremental
+        set locked [lock_cells all]
+        insert_diodes $report $new_antennas
+        detailed_placement
+        unlock $locked
+        dict for {name x} $new_antennas {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        global_connect
+        route_changed
+    }
+    global_connect
+
+    extract_round $round
+    report_scenes "round$round/routed" $summary
+
+    # A changed net that the router took well round its estimate is routed
+    # again in the next round.
+    set detours [dict create]
+    dict for {name cap} $estimated {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set routed [[get_nets $name] capacitance [sta::find_scene [lindex [sta::scenes] 0]] max]
+        if {$routed > 2 * $cap + 0.02e-12} {
+            dict set detours $name $net
+        }
+    }
+    puts "Round $round: [dict size $detours] changed nets routed at over twice their estimate"
+
+    set holds_met 1
+    foreach name [sta::scenes] {
+        if {[sta::worst_slack_scene [sta::find_scene $name] min] < 0} {
+            set holds_met 0
+        }
+    }
+    set worse [dict size [worsened [endpoint_slacks] $setup_tolerance]]
+    set over [dict size [electrical_nets]]
+    puts "Round $round routed: $over nets over a limit, $worse endpoints worse than the base, hold met: $holds_met"
+    if {!$over && !$worse && $holds_met} break
+}
+
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 if {![design_is_routed]} {
     error "some nets are left unrouted"
 }
@@ -195,23 +703,35 @@ save_stage $::env(STAGE_OUT)
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
+# Cells are counted as sign-off counts them: taps, fill, decap and antenna
+# diodes are not logic, and a resized cell that also moved counts twice.
+set placed  0
 set added   0
+set diodes  0
 set resized 0
 set moved   0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} continue
+    incr placed
     set name [$inst getName]
     if {![dict exists $before $name]} {
-        incr added
+        if {[string match *__diode_* [$master getName]]} { incr diodes } else { incr added }
         continue
     }
-    lassign [dict get $before $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
+    lassign [dict get $before $name] old_master location orient
+    if {$old_master ne [$master getName]} {
         incr resized
-    } elseif {$location ne [$inst getLocation]} {
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         incr moved
     }
 }
-puts [format "ECO cells: %d at start, %d added, %d resized, %d moved (%.2f%%)" $start_cells $added $resized $moved \
-    [expr {100.0 * ($added + $resized + $moved) / $start_cells}]]
+set line [format "ECO cells: %d placed, %d added, %d resized, %d moved (%.2f%%), %d antenna diodes" \
+    $placed $added $resized $moved [expr {100.0 * ($added + $resized + $moved) / $placed}] $diodes]
+puts $line
+set channel [open $summary a]
+puts $channel $line
+close $channel
+report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $reports/electrical.rpt
 puts "Router violations: [drt::detailed_route_num_drvs]"

@@ -7,9 +7,12 @@ ROUTE_DIR      = $(BUILD_DIR)/route
 FINAL_DIR      = $(BUILD_DIR)/final
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
+# The repair on the routed extraction (5_3_repair.odb) is not yet part of the
+# base revision's chain, and is selected with ROUTED_DB.
+ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route final gds clock-report handoff
+.PHONY: cts grt route route-repair final gds route-image clock-report handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -24,6 +27,7 @@ $(CTS_DIR)/4_cts.odb: $(PLACE_DIR)/3_4_place.odb flow/scripts/cts.tcl flow/scrip
 # ------------------------------------------------------------------------------
 grt: $(ROUTE_DIR)/5_1_grt.odb
 route: $(ROUTE_DIR)/5_2_route.odb
+route-repair: $(ROUTE_DIR)/5_3_repair.odb
 
 $(ROUTE_DIR)/5_1_grt.odb: $(CTS_DIR)/4_cts.odb flow/scripts/global_route.tcl
 	$(RUN_STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(LOG)/5_1_grt.log
@@ -38,6 +42,15 @@ $(ECO_BASE_DIR)/final/6_final.odb:
 else
 $(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(RUN_STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
+
+# Repair on the sign-off extraction of the routed design, which is made in a
+# session of its own
+$(ROUTE_DIR)/5_2_route_slow.spef: $(ROUTE_DIR)/5_2_route.odb flow/scripts/extract.tcl
+	$(RUN_STAGE) flow/scripts/extract.tcl 2>&1 | tee $(LOG)/5_2_extract.log
+
+$(ROUTE_DIR)/5_3_repair.odb: $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route_slow.spef flow/scripts/route_repair.tcl flow/scripts/reroute.tcl
+	$(RUN_STAGE) flow/scripts/route_repair.tcl 2>&1 | tee $(LOG)/5_3_repair.log
+
 endif
 
 # ------------------------------------------------------------------------------
@@ -48,7 +61,7 @@ FINAL_VIEWS    = $(foreach suffix,def v lef sdc,$(FINAL_DIR)/6_final.$(suffix)) 
 
 final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds
 
-$(FINAL_DIR)/6_final.odb: $(ROUTE_DIR)/5_2_route.odb flow/scripts/final.tcl $(SDC_FUNC_FILE)
+$(FINAL_DIR)/6_final.odb: $(ROUTED_DB) flow/scripts/final.tcl $(SDC_FUNC_FILE)
 	$(RUN_STAGE) flow/scripts/final.tcl 2>&1 | tee $(LOG)/6_final.log
 
 $(FINAL_VIEWS): $(FINAL_DIR)/6_final.odb
@@ -78,6 +91,15 @@ $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.def $(FINAL_DIR)/klayout.lyt $(GD
 	$(TIME) $(KLAYOUT) -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< -rd in_files="$(GDS_FILES)" \
 		-rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_gds.log
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+route-image: $(FINAL_DIR)/numbat_tm_route.png
+
+$(FINAL_DIR)/numbat_tm_route.png: $(FINAL_DIR)/6_final.gds flow/scripts/layout_image_gds.py
+	IMAGE_GDS=$< IMAGE_PNG=$@ IMAGE_LYP=$(FINAL_DIR)/$(PLATFORM).lyp \
+	    $(KLAYOUT) -zz -r flow/scripts/layout_image_gds.py
 
 # ------------------------------------------------------------------------------
 # Clock report

@@ -204,3 +204,45 @@ deciding runs follow the table.
      - 0 router
      - 49%
      - ``route_r4.rst``
+   * - R5
+     - RTL of commit f5fc63d (DR-23, DR-24, DR-31), tree of C3 with delay
+       buffers at the SRAM pins
+     - sign-off, layout and timing checks
+     - -0.936
+     - -104.1
+     - 0.034
+     - 0 gcells
+     - 0
+     - 49%
+     - ``route_r5.rst``
+   * - C5 to C8
+     - leaf clusters and level balancing, trees on R5's placement before
+       repair
+     - clock tree
+     - -3.613 to -3.289
+     - -1,511 to -586
+     - --
+     - not run
+     - not run
+     - 49%
+     - ``clock_tree.rst``
+   * - E1
+     - repair stage on R5's routed extraction
+     - detailed route of the repaired cells, stopped in the antenna rounds
+     - -0.675 (estimate)
+     - -25.4
+     - 0.033
+     - --
+     - 0 router
+     - 49%
+     - ``route_r5.rst``
+   * - IT2
+     - stepping ECO on R5's routed database
+     - first round routed, stopped in its antenna step
+     - -0.895 (estimate)
+     - -67.5
+     - 0.042
+     - --
+     - 0 router
+     - 49%
+     - ``eco_it_r5.rst``

@@ -1,0 +1,137 @@
+# ==============================================================================
+# reroute.tcl  Procedures for repairs on a routed database
+# ==============================================================================
+
+# Master and place of every standard cell
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+
+# Cells added, resized or moved since the state was taken
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Legalizes new and resized cells around the others, which stay locked.
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Every net on a changed cell loses its wires, and so does every net on a cell
+# within reach of one (abutting cells at a reach of 0).
+proc clear_wires {changed reach_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set bin   [expr {20 * $dbu}]
+    set reach [expr {round($reach_um * $dbu)}]
+    set bins  [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx,$by"]} continue
+                foreach other [dict get $bins "$bx,$by"] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+                    }
+                }
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    return [dict size $nets]
+}
+
+# Detailed route of the nets without wires. Where the router stops on a pin
+# without an access point (DRT-1231), that cell's nets lose their wires too
+# and the router starts again. Where the message does not name the pin, the
+# nets around the changed cells are cleared over twice the reach.
+proc route_changed {route_args changed reach_um} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match *DRT-1231* "$message $log"]} {
+            error $message
+        }
+        set inst "NULL"
+        if {[regexp {Pin (\S+) does not have access point} "$log $message" match pin]} {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $name]]
+            }
+        }
+        if {$inst eq "NULL"} {
+            set reach_um [expr {max(5, 2 * $reach_um)}]
+            puts "Detailed route stopped on a pin without access, nets within $reach_um um are routed again: [clear_wires $changed $reach_um]"
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Detailed route stopped at $pin, its nets are routed again"
+    }
+    error "detailed route stopped five times on pins without access"
+}
+
+# Diode rounds on nets still over the antenna ratio
+proc antenna_rounds {reports route_args rounds changed reach_um} {
+    set round 0
+    while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < $rounds} {
+        puts "Antenna round $round: $violations nets over the ratio"
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+        route_changed $route_args $changed $reach_um
+        incr round
+    }
+    check_antennas -report_file $reports/antennas.rpt
+}

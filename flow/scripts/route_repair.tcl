@@ -1,0 +1,69 @@
+# ==============================================================================
+# route_repair.tcl  Repair on extracted parasitics of the routed design
+# ==============================================================================
+
+source flow/scripts/util.tcl
+source flow/scripts/reroute.tcl
+set ::clock_tree_built 1
+open_stage $::env(STAGE_IN)
+set_propagated_clock [all_clocks]
+
+set reports [file dirname [file dirname $::env(STAGE_OUT)]]/reports/repair
+file mkdir $reports
+
+# The clock trunk's non-default rule stops the incremental global route with
+# a heap underflow (GRT-0183) on a routed design. Its wires keep their width.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The routed database's extraction, as sign-off makes it. The global router
+# then follows every change, and the nets that the repair creates or changes
+# are estimated from their global routes until the next extraction.
+global_route -start_incremental
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(STAGE_IN)]_$corner.spef
+}
+report_corners
+report_corners $reports/before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Hold is repaired here, on the final wires. The diodes that the antenna
+# rounds add afterwards only slow the nets they sit on. The margins cover the
+# estimate on the changed nets.
+set setup_margin 0.02
+set hold_margin  0.02
+set before [cell_state]
+
+repair_design -slew_margin 0 -cap_margin 0 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $setup_margin -max_utilization $::env(MAX_UTILIZATION) -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+report_corners
+
+legalize_changed $before
+set changed [changed_cells $before]
+puts "Cells added, resized or moved: [llength $changed]"
+
+# ------------------------------------------------------------------------------
+# Routing of the changed nets and antennas
+# ------------------------------------------------------------------------------
+puts "Nets cleared: [clear_wires $changed 0]"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+set route_args [list -output_drc $reports/drc.rpt -verbose 1]
+route_changed $route_args $changed 0
+antenna_rounds $reports $route_args 3 $changed 0
+global_connect
+
+if {![design_is_routed]} {
+    error "some nets are left unrouted"
+}
+save_stage $::env(STAGE_OUT)
+puts "Router violations: [drt::detailed_route_num_drvs]"
