@@ -207,11 +207,13 @@ hold-area-case: $(BUILD_DIR)/final/6_final.odb eco/hold_area.tcl
 	    echo "hold_area passed a share over its limit"; exit 1; fi
 	grep '^HOLD AREA FAIL' $(LOG)/hold_area_case.log
 
+# The stepping's ECO reads the parasitics of the base revision's sign-off run,
+# so it is built after that run.
 signoff:
 	$(MAKE) --no-print-directory FLOW_VARIANT=base final handoff
-	$(MAKE) --no-print-directory FLOW_VARIANT=it final handoff
 	status=0; \
-	for step in "signoff-run CONFIG=signoff/numbat_tm.toml" "signoff-run CONFIG=signoff/numbat_tm_it.toml" \
+	for step in "signoff-run CONFIG=signoff/numbat_tm.toml" "FLOW_VARIANT=it final handoff" \
+	            "signoff-run CONFIG=signoff/numbat_tm_it.toml" \
 	            "scan-shift FLOW_VARIANT=base" "scan-shift FLOW_VARIANT=it" "scan-shift-case FLOW_VARIANT=base" \
 	            xcheck xcheck-case check-floorplan check-floorplan-case \
 	            "clock-report FLOW_VARIANT=base" "clock-report FLOW_VARIANT=it" \

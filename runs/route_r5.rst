@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run R5: the DR-23, DR-24 and DR-31 RTL through sign-off
-=====================================================
+=======================================================
 
 Run R5 took the RTL of commit f5fc63d (DR-23, DR-24 and DR-31 fixed) through
 the flow of run R4 with the clock tree of run C3 and a delay buffer at each

@@ -246,3 +246,23 @@ deciding runs follow the table.
      - 0 router
      - 49%
      - ``eco_it_r5.rst``
+   * - R7
+     - RTL of commit c1f0dd7 (DR-28, DR-06), flow of commit 8c44ff0
+     - sign-off of the route before its antenna rounds (variant r7n)
+     - -1.300
+     - -269.3
+     - 0.051
+     - 0 gcells
+     - 0
+     - 49%
+     - ``route_r7.rst``
+   * - R8
+     - RTL of commit 981d6dc (drop-stage and visit compares registered)
+     - global route, after repair
+     - -0.319
+     - -14.7
+     - 0.046
+     - 0 gcells
+     - not run
+     - 49%
+     - ``route_r7.rst``

@@ -8,62 +8,64 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R3](runs/img/numbat_tm_route_r3.png)
+![Routed design, run R7](runs/img/numbat_tm_route_r7.png)
 
-The picture shows met1 to met3 of run R3's GDS: the ten SRAMs in two rows
+The picture shows met1 to met3 of run R7's GDS: the ten SRAMs in two rows
 along the north and south edges and the logic in the center band between them.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-from synthesis to GDS, with the stepping ECO, are complete. The last whole
-sign-off run is run R3 (RTL of commit 2234656); it misses setup at the slow
-corner by 4.3 ns. Since then the RTL fixes DR-23, DR-24 and DR-31 (every bench
-run passes, and coverage and mutants run again), and the flow was reworked
-for timing closure: wire RC fitted to the sign-off extraction, a clock trunk
-from the north pin, global-route settings that remove the detours round the
-logic cluster, and buffers beside the SRAM inputs. Run R4 took R3's netlist
-through that flow to detailed routing with -0.69 ns of extracted setup
-(-4.3 ns in R3). Run R5, with the current RTL, was in detailed routing when
-this README was written, and no sign-off run has been made on either. The
-table gives the specification's targets against the latest measured results
-and the run or commit that gave each (records in `runs/`).
+The design is **not signed off**. The last whole sign-off run is run R7 (RTL
+of commit c1f0dd7, taken to GDS before its antenna rounds), with the verdict
+SIGNOFF FAIL: setup misses by 1.30 ns at the slow corner, 253 nets break the
+antenna rule, 28 pins are over the transition limit and 7 over capacitance,
+and the run has no row in `runs/signoff.csv`. Every other check passes,
+among them hold at every corner in both modes, the clock checks, the bench,
+coverage and mutants, gate-level simulation, equivalence, IR drop, DRC and
+LVS. Run R8, with the RTL of commit 981d6dc that takes the worst compares off
+the drop-stage path, reads -0.32 ns after repair at global route, against
+-1.06 ns for R7, and was not routed to the end. The industrial stepping has
+no routed database on a current base. The table gives the specification's
+targets against the latest measured results and the run or commit that gave
+each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Dequeues per 1,000 cycles, 64 backlogged subscribers | at least 500 | 500 | bench, commit f5fc63d |
-| Dequeues per 1,000 cycles, 1 to 4 backlogged subscribers | at least 500 | 111, 222, 333.5, 444.5 (quantum of one 64-byte copy); 478, 500, 500, 500 (quantum 1,518 bytes) | bench, commit f5fc63d, listed miss (DR-28) |
-| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000.0, 1,000.0 | bench, commit f5fc63d |
-| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit f5fc63d |
-| Multicast copy k latency | 11 + k | met behind dropped or ineligible copies and in the DR-23 case; copy 7 at 24 against 18 behind dequeued copies | bench, commit f5fc63d, listed miss (DR-06) |
-| Setup at ss 1.60 V 100 C, extracted, func | met | -4.306 ns at sign-off (R3); -0.693 ns extracted after detailed routing (R4) | R3, R4 |
-| Setup at tt and ff, func; setup in shift | met | +0.214 and +1.286 ns; -0.381 ns in shift at ss | R3 |
-| Hold at ss, tt and ff, both modes | met | -0.473, -0.340 and -0.236 ns (R3); +0.012 ns at ff extracted after detailed routing (R4) | R3, R4 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 542 and 127 pins over at ss (R3); 80 pins over, extracted after detailed routing (R4) | R3, R4 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 5.49 ns (R3); 3.95 ns estimated at the tree (R4) | R3, R4 |
-| SRAM clock pins against the register mean | -0.15 to +0.45 ns | +0.12 to +0.25 ns (R4), -0.02 to +0.32 ns (R5), estimated at the tree | R4, R5 |
-| Port skew at the port registers | sign-off window, 0.5 ns | 0.84 ns at ss (R3); 0.47 ns (R4) and 0.41 ns (R5) estimated at the tree | R3, R4, R5 |
-| Utilization of the synthesized netlist | 45% | 45.03% (45,801 cells) | synthesis, commit f5fc63d |
+| Dequeues per 1,000 cycles, 1 to 4 and 64 backlogged subscribers | at least 500 | 499.5, 500, 500, 500, 500 with a quantum of one 64-byte copy (the lone subscriber is held by its tokens), and the same with 1,518 bytes; two subscribers whose visits end on a copy that does not fit get 421.0 to 471.5 | bench, commit 3c7253f, listed miss (DR-47) |
+| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000, 1,000 | bench, commit 3c7253f |
+| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
+| Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
+| Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
+| Setup at ss 1.60 V 100 C, func | met | -1.300 ns (692 endpoints); -0.319 ns estimated at global route for R8 | R7, R8 |
+| Setup at tt and ff, func; setup in shift | met | +3.341 and +4.392 ns; +8.257 ns in shift at ss | R7 |
+| Hold at ss, tt and ff, both modes | met | +0.357, +0.142 and +0.051 ns | R7 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | 28 and 7 pins over at ss (worst 1.62 ns, 125.5 fF) | R7 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.96 ns mean, 0.95 ns skew | R7 |
+| Port skew at the port registers | 0.5 ns | 0.378 ns at ss | R7 |
+| Clock transition | 150 ps at tt | 147 ps | R7 |
+| Utilization of the synthesized netlist | 45% | 45.4% (49,391 cells) | synthesis, commit 981d6dc |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 45,801 after synthesis | commit f5fc63d |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.69% (12.5 mV) | R3 |
-| Power on the workload | reported | 184.8 mW, of which 142.8 mW SRAMs (estimate) | R3 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R3 |
-| Antennas | clean | 7 nets at SRAM address pins (R3); 255 nets after detailed routing, before diode rounds (R4) | R3, R4 |
-| Equivalence, RTL comparison, crossings | pass | pass | R3 |
-| Bench | every run passes | 12 of 12 | bench, commit f5fc63d |
-| Gate-level simulation | every run passes on both netlists | 11 of 12 on R3's netlists (test=multicast, DR-23, fixed since) | R3 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.5% and 99.4%; 26 of 30 and 16 of 20 | commit f5fc63d |
-| Scan shift through every chain | every bit at its chain's length | 8 chains of 36 to 818 flip-flops, 5,758 in all, pass on the stitched and the routed netlist | CI, R3 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | ECO on the R3 database: 4.60% of cells touched, hold buffers 3.28% of cell area, setup -21.6 ns at ss, 3,476 pins over 1.0 ns; frozen items, equivalence, routing, DRC and LVS pass | IT1, listed misses |
+| Standard cells | about 36,000 planned | 49,391 after synthesis, 63,612 placed with buffers, taps and diodes | commit 981d6dc, R7 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R7 |
+| Power on the workload | reported | 190.6 mW, of which 142.5 mW SRAMs (estimate) | R7 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R7 |
+| Antennas | clean | 253 nets after detailed routing, before diode rounds | R7, listed |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R7 |
+| Bench | every run passes | 12 of 12 | bench, commit 3c7253f |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R7 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
+| Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | first round on R5 only: 763 cells changed (1.29%), no endpoint worse, hold +0.042 ns at ff, 50 pins still over a limit; not routed to the end | IT2, listed misses of IT1 stand |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-timing and electrical closure after routing (runs R4 and R5 in progress), the
-dequeue rate with one to four backlogged subscribers (DR-28), copy-k latency
-behind dequeued copies (DR-06), half-rate copies to tails in the only bank
-with free nodes (DR-38), and the stepping ECO on a base that meets its
-targets.
+setup after routing (R8 to be routed and repaired on its extraction), the
+antenna ratio, which has to be met before detailed routing because diode
+rounds on the routed design do not converge in time, the multicast and
+requeue cases DR-45 to DR-47, the refill stall DR-48, the half-rate copies
+of DR-38, and the stepping ECO on a base that meets its targets. The repair
+stage on the routed extraction (`make route-repair`) worked on R5 up to its
+diode rounds and is not in the default chain.
 
 ## Documents
 
@@ -88,9 +90,8 @@ project's floorplan and scan check and its rejection of a faulty case
 netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 `signoff run --early` on the stitched database, and the scan shift simulation
 of every chain of the stitched netlist with its rejection of a broken chain
-(`make scan-shift scan-shift-case`). It took 39 minutes on a clean clone on 15
-cores shared with two detailed-routing runs; global placement, most of it,
-took 24 of them.
+(`make scan-shift scan-shift-case`). It took 22 minutes on a clean clone of
+commit 94f7e35 on 15 cores shared with a detailed-routing run.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
@@ -100,11 +101,17 @@ checks of what the command does not measure: scan shift through every chain,
 the four-state reset check, the floorplan and scan check, clock skew and
 insertion delay at each corner (`make clock-report`), the stepping's
 hold-buffer area (`make hold-area`) and the multicast copy-k latency
-(`make multicast-latency`), each with its failing case. It takes several hours.
+(`make multicast-latency`), each with its failing case. The stepping is built
+after the base revision's sign-off run, whose parasitics its ECO reads. It
+takes several hours.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, `make handoff`, `make image`, and `make rc-fit`, which fits the flow's wire RC to a routed run's sign-off extraction. Results go
-to `build/numbat_tm-base/` (`FLOW_VARIANT` selects another folder).
+`make grt`, `make route`, `make final`, `make handoff`, `make image` (placement
+picture), `make route-image` (routed picture), `make rc-fit`, which fits the
+flow's wire RC to a routed run's sign-off extraction, and `make route-repair`,
+the repair on the routed extraction, which `make final ROUTED_DB=...` takes
+in place of the routed database. Results go to `build/numbat_tm-base/`
+(`FLOW_VARIANT` selects another folder).
 
 Tools used where they are installed: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts
