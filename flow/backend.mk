@@ -7,9 +7,14 @@ ROUTE_DIR      = $(BUILD_DIR)/route
 FINAL_DIR      = $(BUILD_DIR)/final
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
-# The repair on the routed extraction (5_3_repair.odb) is not yet part of the
-# base revision's chain, and is selected with ROUTED_DB.
+# The base revision's final database is the repair on its routed extraction
+# (5_3_repair.odb); the stepping's is its ECO (5_2_route.odb). ROUTED_DB
+# selects another.
+ifeq ($(FLOW_VARIANT),it)
 ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
+else
+ROUTED_DB      ?= $(ROUTE_DIR)/5_3_repair.odb
+endif
 KLAYOUT        ?= klayout
 
 .PHONY: cts grt route route-repair final gds route-image clock-report handoff
@@ -40,7 +45,7 @@ $(ROUTE_DIR)/5_2_route.odb: $(ECO_BASE_DIR)/final/6_final.odb eco/stepping.tcl $
 $(ECO_BASE_DIR)/final/6_final.odb:
 	$(MAKE) FLOW_VARIANT=base final
 else
-$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
+$(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl flow/scripts/reroute.tcl
 	$(RUN_STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
 
 # Repair on the sign-off extraction of the routed design, which is made in a

@@ -114,6 +114,10 @@ export THREADS            ?= 8
 # Stepping
 # ------------------------------------------------------------------------------
 # The industrial-temperature stepping (FLOW_VARIANT=it) is an ECO on the
-# routed base database. Its limits are read after each mode's constraints.
-ECO_BASE_DIR              = build/numbat_tm-base
+# routed base database (ECO_BASE names the base's variant). Its limits are
+# read after each mode's constraints. The ECO reads the parasitics of the
+# base's sign-off run.
+ECO_BASE                 ?= base
+ECO_BASE_DIR              = build/numbat_tm-$(ECO_BASE)
+export BASE_PARASITICS   ?= build/signoff/numbat_tm$(if $(filter-out base,$(ECO_BASE)),-$(ECO_BASE))/parasitics
 export SDC_STEPPING_FILE  = $(if $(filter it,$(FLOW_VARIANT)),flow/sdc/numbat_tm_it.sdc)

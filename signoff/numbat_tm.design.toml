@@ -28,8 +28,8 @@ reason = "reference reset asserts asynchronously and is released through a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.count_gray", "u_timebase.count[15]", "u_timebase.running"]
-reason = "Gray-coded timebase count and its running flag, each bit through a two-stage synchronizer into clk; synthesis merges the top Gray bit with the top count bit"
+from = ["u_timebase.count_gray", "u_timebase.running"]
+reason = "Gray-coded timebase count and its running flag, each bit through a two-stage synchronizer into clk"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

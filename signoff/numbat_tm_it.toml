@@ -9,11 +9,12 @@ patience = 4
 
 [vars]
 variant = "it"
+base = "base"                           # the base revision's variant
 
 # The stepping changes no RTL, so its netlist is compared with the base
 # revision's synthesis.
 [files]
-synth = "build/numbat_tm-base/synth/1_synth.v"
+synth = "build/numbat_tm-$base/synth/1_synth.v"
 odb = "build/numbat_tm-$variant/final/6_final.odb"
 gds = "build/numbat_tm-$variant/final/6_final.gds"
 
@@ -26,7 +27,7 @@ name = "shift"
 sdc = ["flow/sdc/numbat_tm_shift.sdc", "flow/sdc/numbat_tm_it.sdc"]
 
 [frozen]
-start = "build/numbat_tm-base/final/6_final.odb"
+start = "build/numbat_tm-$base/final/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "outline"]
 reason = "the stepping is an ECO on the routed base database: function, clock tree, macro placement and ports stay as they are"
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/scripts/util.tcl
+source flow/scripts/reroute.tcl
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
@@ -67,23 +68,22 @@ detailed_route {*}$route_args
 write_db [file rootname $::env(STAGE_OUT)]_routed.odb
 
 # Antennas
-# Each round puts a diode on every net still over the ratio and routes the
-# changed nets again. The clock trunk's non-default rule is taken off first:
-# with it, the global router's incremental pass stopped with a heap underflow
-# (GRT-0183) on the routed design. Its wires keep their width.
+# The antenna ratio is repaired at global route, and the nets still over it
+# after detailed routing are reported here and left as they are. A diode
+# round on the routed design reroutes like a whole detailed route: in run R9
+# its 929 diodes for 293 nets, placed with every other cell locked, gave the
+# router 30,417 violations, and 1,791 were left after 9 iterations and
+# 30 minutes. The clock trunk's non-default rule is taken off, since the
+# repair stage on the extraction routes incrementally on this database, and
+# with it the global router stopped with a heap underflow (GRT-0183). Its
+# wires keep their width.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
-set round 0
-while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < 3} {
-    puts "Antenna round $round: $violations nets over the ratio"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-    detailed_route {*}$route_args
-    incr round
-}
-check_antennas -report_file $reports/antennas.rpt
+set antenna_rounds 0
+antenna_rounds $reports $route_args $antenna_rounds {} 0
 global_connect
 
 if {![design_is_routed]} {

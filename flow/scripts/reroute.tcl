@@ -84,6 +84,18 @@ proc clear_wires {changed reach_um} {
     return [dict size $nets]
 }
 
+# Every signal net loses its wires, and keeps its global route; the clock
+# nets keep theirs, with the width that the tree's rule gave them.
+proc clear_signal_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
+
 # Detailed route of the nets without wires. Where the router stops on a pin
 # without an access point (DRT-1231), that cell's nets lose their wires too
 # and the router starts again. Where the message does not name the pin, the
@@ -124,12 +136,32 @@ proc route_changed {route_args changed reach_um} {
     error "detailed route stopped five times on pins without access"
 }
 
-# Diode rounds on nets still over the antenna ratio
+# Diode rounds on nets still over the antenna ratio. Every placed cell is
+# locked while the diodes go in, so that their legalization moves no other
+# cell: with the cells free, the diodes for 253 nets of run R7 moved enough
+# cells that the router was left with 5,529 violations after 25 minutes.
 proc antenna_rounds {reports route_args rounds changed reach_um} {
     set round 0
     while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < $rounds} {
         puts "Antenna round $round: $violations nets over the ratio"
+        set before [cell_state]
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        set moved 0
+        set added 0
+        foreach inst [changed_cells $before] {
+            if {[dict exists $before [$inst getName]]} { incr moved } else { incr added }
+        }
+        puts "Antenna round $round: $added cells added, $moved cells moved or resized"
         route_changed $route_args $changed $reach_um
         incr round
     }

@@ -5,6 +5,12 @@
 source flow/scripts/util.tcl
 source flow/scripts/reroute.tcl
 set ::clock_tree_built 1
+# The functional constraints leave the scan inputs without a hold check. In
+# shift they are held 0 ns after the mean clock arrival, as in the functional
+# constraints, and the first flip-flop of a chain can sit beside its port:
+# run R9 missed hold by 0.076 ns at ff in shift from scan_in[5] to the core
+# reset synchronizer's first stage. This stage repairs hold on those paths.
+set ::scan_input_hold 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
 
@@ -55,11 +61,18 @@ puts "Cells added, resized or moved: [llength $changed]"
 # ------------------------------------------------------------------------------
 # Routing of the changed nets and antennas
 # ------------------------------------------------------------------------------
-puts "Nets cleared: [clear_wires $changed 0]"
+# The signal nets are routed again from their global routes. Clearing only
+# the nets on and beside the 315 changed cells of run R9 (2,542 nets) left
+# the router stuck at 8,834 violations after 12 iterations, 5,212 of them
+# met1 shorts; a whole detailed route from the global routes converged in
+# the detailed-route stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+puts "Nets cleared: [clear_signal_wires]"
 set route_args [list -output_drc $reports/drc.rpt -verbose 1]
 route_changed $route_args $changed 0
-antenna_rounds $reports $route_args 3 $changed 0
+# The nets still over the antenna ratio are reported, with no diode round:
+# see the detailed-route stage.
+antenna_rounds $reports $route_args 0 $changed 0
 global_connect
 
 if {![design_is_routed]} {

@@ -73,5 +73,10 @@ set_output_delay {*}$core_clock 0.0 [get_ports {scan_out[0] scan_out[1] scan_out
 set_output_delay {*}$ref_clock  0.0 [get_ports {scan_out[7]}]
 set_max_delay 12.66 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 12.66 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+# The repair stage on the routed extraction sets ::scan_input_hold, and then
+# repairs hold from the scan inputs to the shift mode's budget, which is the
+# same 0 ns after the mean clock arrival.
+if {![info exists ::scan_input_hold] || !$::scan_input_hold} {
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+}
 set_false_path -hold -to [get_ports {scan_out[*]}]
