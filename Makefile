@@ -192,9 +192,10 @@ ci:
 SIGNOFF_JOBS  ?= 8
 HOLD_CHECK     = STAGE_IN=$(1) $(OPENROAD) -exit -no_splash eco/hold_area.tcl
 
+# Each run writes its figures to runs/signoff.csv.
 signoff-run:
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(basename $(notdir $(CONFIG))) 2>&1 \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/$(basename $(notdir $(CONFIG))) 2>&1 \
 	    | tee build/signoff/$(basename $(notdir $(CONFIG))).log
 
 # The stepping's hold buffers must stay under 8% of the cell area, and the

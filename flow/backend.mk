@@ -61,8 +61,10 @@ endif
 # ------------------------------------------------------------------------------
 # Final database and views
 # ------------------------------------------------------------------------------
+VIEW_CORNERS   = slow typical fast
+VIEW_MODES     = func shift
 FINAL_VIEWS    = $(foreach suffix,def v lef sdc,$(FINAL_DIR)/6_final.$(suffix)) \
-                 $(foreach corner,$(CORNERS),$(FINAL_DIR)/6_final_$(corner).spef)
+                 $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/6_final_$(corner).spef)
 
 final: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.gds
 
@@ -123,9 +125,10 @@ clock-report-%: $(CLOCK_DB)
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-HANDOFF_VIEWS  = $(foreach suffix,gds lef v sdc,$(HANDOFF_DIR)/$(DESIGN_NAME).$(suffix)) \
-                 $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
-                                             $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_VIEWS  = $(foreach suffix,gds lef v,$(HANDOFF_DIR)/$(DESIGN_NAME).$(suffix)) \
+                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
+                                                  $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+                 $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -136,6 +139,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%: $(FINAL_DIR)/6_final.%
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_DIR)/6_final_%.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# Each mode's constraints, resolved on the final database
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DIR)/6_final.odb flow/sdc/numbat_tm_%.sdc flow/scripts/final.tcl
+	mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ VIEW_MODE=$* \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/final.tcl 2>&1 | tee $(LOG)/6_sdc_$*.log
 
 # The timing models are written from the functional constraints without their
 # driving cells, which the model would otherwise count into every arc.

@@ -44,6 +44,8 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export LIB_FILES          = $(SLOW_LIB_FILES)
+# The typical corner serves only the hand-off views.
+export TYPICAL_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------------------
 # Synthesis (ORFS)

@@ -11,8 +11,9 @@ file mkdir $reports
 
 # Extraction rules and cut resistances, which the rules leave out
 set rules {
-    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+    slow    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    fast    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 }
 set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
@@ -34,6 +35,23 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_constraints $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $::env(STAGE_OUT)
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+# With VIEW_MODE set, the session reads that mode's constraints (and the
+# stepping's limits) on the final database and writes them out resolved, so
+# that the hand-off SDC needs none of the project's Tcl.
+if {[info exists ::env(VIEW_MODE)]} {
+    load_views
+    read_db $::env(STAGE_IN)
+    read_constraints flow/sdc/numbat_tm_$::env(VIEW_MODE).sdc
+    if {$::env(SDC_STEPPING_FILE) ne ""} {
+        read_constraints $::env(SDC_STEPPING_FILE)
+    }
+    write_sdc -no_timestamp $::env(STAGE_OUT)
     exit
 }
 
@@ -95,7 +113,7 @@ foreach corner {slow fast} {
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-puts "Parasitics: extracted with the kit's calibre-derived OpenRCX rules (max at slow, min at fast)"
+puts "Parasitics: extracted with the kit's calibre-derived OpenRCX rules (max at slow, nom at typical, min at fast)"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 3 > $reports/setup_$corner.rpt
