@@ -157,9 +157,12 @@ adds to it and must come out of the chip's share of the supply tolerance.
 
 ``make handoff`` builds the views below for a revision, the base revision by
 default and the industrial-temperature stepping with ``FLOW_VARIANT=it``, in
-``build/numbat_tm-VARIANT/handoff/``. The base revision's views were built from
-run R3, which is not signed off. The timing models are written one corner per
-session, from the functional constraints without their driving cells.
+``build/numbat_tm-VARIANT/handoff/``. The timing models are written one corner
+per session, from the functional constraints without their driving cells,
+and each mode's constraints are read on the final database and written out
+resolved. The base revision's views were last built from run R9 with the
+repair stage, whose clock trunk is open; that revision is not signed off, and
+the views serve only to check the flow that makes them.
 
 ============================= =========================================================
 View                          Content
@@ -169,11 +172,14 @@ View                          Content
                               obstructions on met1 to met5
 ``numbat_tm_slow.lib``        Timing at ss 1.60 V 100 C, port timing against ``clk``
                               and ``ref_clk``
+``numbat_tm_typical.lib``     Timing at tt 1.80 V 25 C, as above
 ``numbat_tm_fast.lib``        Timing at ff 1.95 V -40 C, as above
 ``numbat_tm.v``               Final netlist with scan chains
 ``numbat_tm_slow.spef``       Parasitics of the routed block, maximum rules
+``numbat_tm_typical.spef``    Parasitics of the routed block, nominal rules
 ``numbat_tm_fast.spef``       Parasitics of the routed block, minimum rules
-``numbat_tm.sdc``             Functional constraints as the final stage read them
+``numbat_tm_func.sdc``        Functional constraints
+``numbat_tm_shift.sdc``       Scan shift constraints
 ============================= =========================================================
 
 The SRAMs are characterized at the typical corner only, so the block's

@@ -7,14 +7,12 @@ ROUTE_DIR      = $(BUILD_DIR)/route
 FINAL_DIR      = $(BUILD_DIR)/final
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
-# The base revision's final database is the repair on its routed extraction
-# (5_3_repair.odb); the stepping's is its ECO (5_2_route.odb). ROUTED_DB
-# selects another.
-ifeq ($(FLOW_VARIANT),it)
+# The final database is the detailed route (5_2_route.odb), and for the
+# stepping its ECO. The repair on the routed extraction (5_3_repair.odb,
+# make route-repair) is selected with ROUTED_DB: in run R9 its reroute left
+# the clock trunk open (clk_trunk30831, with two met4 minimum-area
+# violations), so it is not in the chain.
 ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
-else
-ROUTED_DB      ?= $(ROUTE_DIR)/5_3_repair.odb
-endif
 KLAYOUT        ?= klayout
 
 .PHONY: cts grt route route-repair final gds route-image clock-report handoff

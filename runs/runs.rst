@@ -266,3 +266,33 @@ deciding runs follow the table.
      - not run
      - 49%
      - ``route_r7.rst``
+   * - R9n
+     - RTL of commit 981d6dc, R8's flow to global route, no diode round after detailed routing
+     - sign-off of the detailed route without the repair stage (variant r9n)
+     - -0.850
+     - -38.9
+     - 0.037
+     - 0 gcells
+     - 0
+     - 49%
+     - ``route_r9.rst``
+   * - IT3
+     - stepping ECO on R9n's routed database
+     - first round, its route stopped at 9,421 violations
+     - -0.745 (estimate)
+     - -30.9
+     - 0.042
+     - --
+     - not finished
+     - 49%
+     - ``route_r9.rst``
+   * - R9
+     - R9n with the repair stage on its extraction, every signal net routed again
+     - sign-off; clock trunk left open by the reroute
+     - -0.701
+     - -42.7
+     - 0.012
+     - 0 gcells
+     - 0 router, 2 met4 min-area
+     - 49%
+     - ``route_r9.rst``

@@ -8,26 +8,40 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R7](runs/img/numbat_tm_route_r7.png)
+![Routed design, run R9](runs/img/numbat_tm_route_r9.png)
 
-The picture shows met1 to met3 of run R7's GDS: the ten SRAMs in two rows
-along the north and south edges and the logic in the center band between them.
+The picture shows met1 to met3 of run R9's GDS (``make route-image``): the
+ten SRAMs in two rows along the north and south edges and the logic in the
+center band between them.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is run R7 (RTL
-of commit c1f0dd7, taken to GDS before its antenna rounds), with the verdict
-SIGNOFF FAIL: setup misses by 1.30 ns at the slow corner, 253 nets break the
-antenna rule, 28 pins are over the transition limit and 7 over capacitance,
-and the run has no row in `runs/signoff.csv`. Every other check passes,
-among them hold at every corner in both modes, the clock checks, the bench,
-coverage and mutants, gate-level simulation, equivalence, IR drop, DRC and
-LVS. Run R8, with the RTL of commit 981d6dc that takes the worst compares off
-the drop-stage path, reads -0.32 ns after repair at global route, against
--1.06 ns for R7, and was not routed to the end. The industrial stepping has
-no routed database on a current base. The table gives the specification's
-targets against the latest measured results and the run or commit that gave
-each (records in `runs/`).
+The design is **not signed off**. Run R9 took the RTL of commit 981d6dc to
+GDS twice, and both databases were signed off with `--record`
+(`runs/route_r9.rst`):
+
+- **R9n**, the detailed route as the default chain builds it
+  (`make final`): SIGNOFF FAIL. Setup misses by 0.850 ns at the slow corner
+  on 110 endpoints (the data and address pins of `u_head_mem`), hold in
+  shift by 0.076 ns at ff from `scan_in[5]`, 18 pins are over the transition
+  limit and 7 over capacitance, 293 nets break the antenna rule, and the
+  crossing entry of the timebase named a register that this netlist does not
+  merge (since corrected). Clocks, bench, coverage, mutants, gate-level
+  simulation, equivalence, IR drop, DRC and LVS pass.
+- **R9 base**, with the repair stage on the routed extraction
+  (`make route-repair`, then `make final ROUTED_DB=.../5_3_repair.odb`):
+  SIGNOFF FAIL. Setup misses by 0.701 ns on 144 endpoints; hold is met at
+  every corner in both modes and no pin is over the transition limit, but
+  the stage's reroute of every signal net left the clock trunk
+  `clk_trunk30831` open, with two met4 minimum-area violations, so this
+  database is not usable and the repair stage stays out of the chain.
+
+The repair stage estimated -0.115 ns before routing again and lost most of
+it to the nets whose drivers it resized, which it estimates from their
+global routes. The industrial stepping has no routed database on a current
+base: its first round on R9n (run IT3) was stopped in its route. The table
+gives the specification's targets against the latest measured results and
+the run or commit that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,23 +50,23 @@ each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -1.300 ns (692 endpoints); -0.319 ns estimated at global route for R8 | R7, R8 |
-| Setup at tt and ff, func; setup in shift | met | +3.341 and +4.392 ns; +8.257 ns in shift at ss | R7 |
-| Hold at ss, tt and ff, both modes | met | +0.357, +0.142 and +0.051 ns | R7 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 28 and 7 pins over at ss (worst 1.62 ns, 125.5 fF) | R7 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.96 ns mean, 0.95 ns skew | R7 |
-| Port skew at the port registers | 0.5 ns | 0.378 ns at ss | R7 |
-| Clock transition | 150 ps at tt | 147 ps | R7 |
+| Setup at ss 1.60 V 100 C, func | met | -0.701 ns (144 endpoints, -42.7 ns in all); -0.850 ns without the repair stage | R9, R9n |
+| Setup at tt and ff, func; setup in shift | met | see `runs/route_r9.rst` | R9 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (R9n missed it in shift by 0.076 ns at ff from `scan_in[5]`) | R9 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | 0 pins over transition, 2 over capacitance at ss (worst 119.6 fF against 115.4 fF) | R9 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.94 ns mean, 0.88 ns skew | R9n |
+| Port skew at the port registers | 0.5 ns | 0.314 ns at ss | R9n |
+| Clock transition | 150 ps at tt | 122 ps | R9n |
 | Utilization of the synthesized netlist | 45% | 45.4% (49,391 cells) | synthesis, commit 981d6dc |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 49,391 after synthesis, 63,612 placed with buffers, taps and diodes | commit 981d6dc, R7 |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R7 |
-| Power on the workload | reported | 190.6 mW, of which 142.5 mW SRAMs (estimate) | R7 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R7 |
-| Antennas | clean | 253 nets after detailed routing, before diode rounds | R7, listed |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | R7 |
+| Standard cells | about 36,000 planned | 49,391 after synthesis, 62,793 placed with buffers, taps and diodes | commit 981d6dc, R9n |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% on VDD (12.6 mV), 0.67% on VSS | R9n |
+| Power on the workload | reported | 190.5 mW, of which 142.5 mW SRAMs (estimate) | R9n |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 on R9n; the repair stage's reroute left the clock trunk open on R9 | R9n, R9 |
+| Antennas | clean | 287 nets after detailed routing (no diode round after it) | R9, listed |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R9n, R9 |
 | Bench | every run passes | 12 of 12 | bench, commit 3c7253f |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R7 |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R9n, R9 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | first round on R5 only: 763 cells changed (1.29%), no endpoint worse, hold +0.042 ns at ff, 50 pins still over a limit; not routed to the end | IT2, listed misses of IT1 stand |
@@ -64,8 +78,8 @@ antenna ratio, which has to be met before detailed routing because diode
 rounds on the routed design do not converge in time, the multicast and
 requeue cases DR-45 to DR-47, the refill stall DR-48, the half-rate copies
 of DR-38, and the stepping ECO on a base that meets its targets. The repair
-stage on the routed extraction (`make route-repair`) worked on R5 up to its
-diode rounds and is not in the default chain.
+stage on the routed extraction (`make route-repair`) is not in the default
+chain: on R9 its reroute left the clock trunk open.
 
 ## Documents
 
