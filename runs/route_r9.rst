@@ -223,6 +223,9 @@ repair stage takes 0.15 ns off the worst path and no total negative slack.
 ``signoff run signoff/numbat_tm.toml --record`` on the final database of the
 repair stage::
 
+    SIGNOFF FAIL numbat_tm-base (not signed off): 22 passed; failed: routing,
+    drc, lvs, parasitics; open: antenna, slack, electrical
+      fail drc rule/m4.4a: 2 (min. m4 area 0.240 um2) at (1865.30, 997.22) and (1865.30, 926.50)
       fail setup/func/ss_100C_1v60: -0.70142 ns (at least 0),
       u_visit.drr_port1_address[1]$_DFFE_PN0P_/Q to u_head_mem.u_macro/din0[19];
       144 of 13463 endpoints miss, by 42.7 ns in all
@@ -237,7 +240,9 @@ repair stage::
       clkbuf_0_clk_srams30834/A and clkbuf_0_clk_gates30833/A
 
 Hold is met at every corner in both modes, including the shift paths from
-the scan inputs, and no pin is over the transition limit. The clock checks,
+the scan inputs (+0.304, +0.089 and +0.012 ns at ss, tt and ff), and no pin
+is over the transition limit. Port skew is 0.463 ns at ss, clock transition
+122 ps, IR drop 0.70%, power 190.7 mW, 62,822 placed cells at 49.1%. The clock checks,
 bench, coverage, mutants, gate-level simulation, equivalence, crossings,
 IR drop and power pass. The clock trunk kept its wires through the stage
 (its nets were not cleared), but it had lost its non-default rule, and the
