@@ -104,8 +104,8 @@ project's floorplan and scan check and its rejection of a faulty case
 netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 `signoff run --early` on the stitched database, and the scan shift simulation
 of every chain of the stitched netlist with its rejection of a broken chain
-(`make scan-shift scan-shift-case`). It took 22 minutes on a clean clone of
-commit 94f7e35 on 15 cores shared with a detailed-routing run.
+(`make scan-shift scan-shift-case`). It took 26 minutes on a clean clone of
+commit 0fb5431 on 15 cores shared with a sign-off run.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
