@@ -490,3 +490,93 @@ compared with the expressions they replace at every edge, and with an
 induction proof in Yosys of all three on the flattened design, the SRAMs and
 clock-gate cells left free. Reset was argued by hand. The review found no
 difference in function and the dead compare of DR-50.
+
+Review of the SRAM clock offset
+===============================
+
+The SRAM clock pins were moved after the register mean (sections 11.5 and
+12) once the routed design of run R9 missed setup into six macros with the
+pins 0.2 to 0.4 ns before the mean. The change was reviewed by a reviewer
+who had no part in it and who was given the requirements, the change to the
+specification and to the clock-tree script, and the cell and SRAM Liberty.
+The reviewer worked the cases from Liberty delays, without running a flow.
+The change as reviewed also held a useful-skew step, which clocked a register
+later by a clkbuf_1 where its incoming paths stayed under the global-route
+margin. Its trial run gave a worse global route than the run without it
+(-0.501 against -0.136 ns, run R10), so it was taken out of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-51
+     - The second delay cell on port 0 of ``u_head_mem`` delays its clock by
+       a further 0.81 ns at ss and 0.32 ns at ff. A register with one buffer
+       into ``addr0``, ``din0``, ``wmask0``, ``csb0`` or ``web0`` would miss
+       hold by about 0.15 to 0.39 ns at ss and 0.25 ns at ff, and hold cells
+       on a buffer shared with the visit's path would cost it setup.
+     - serious
+     - The flow repairs hold at the slow and fast corners from the clock
+       tree on, with the tree in place, and sign-off judges hold at ss, tt
+       and ff. The run's hold figures at these pins are given in its record.
+     - Run R10
+   * - DR-52
+     - Read data leaves on the falling edge, and dlygate4sd3_1 is 0.09 to
+       0.17 ns slower falling than rising at ss, with a further 0.06 to
+       0.10 ns of derate on the delay cells. The read budget left this out,
+       and its upper end was miscomputed.
+     - minor
+     - Fixed in section 12. The budget counts the falling edge through the
+       delay cells and their derate (3.0 to 3.3 ns at the late limit).
+     - Run R10 (read paths)
+   * - DR-53
+     - The second delay cell is chosen by the pin's name, and a name that
+       matched nothing would leave it out silently, with the pin still
+       inside the window.
+     - minor
+     - Fixed. The clock-tree stage stops when a listed pin is not an SRAM
+       clock pin on the trunk.
+     - Run R10 (stage log)
+   * - DR-54
+     - Port 0 of ``u_head_mem`` lands near the late limit of +1.2 ns, which
+       was stated rather than derived.
+     - minor
+     - Fixed. The late limit is +1.5 ns, derived from the read budget, which
+       keeps at least 3 ns. The project's clock report checks it at each
+       corner.
+     - Run R10 (clock report)
+   * - DR-55
+     - The specification gave 0.17 ns less hold at ff for the swap, where
+       the Liberty gives 0.21 ns.
+     - minor
+     - Fixed. STA on R9's extraction with the cells swapped gave 0.22 ns
+       less hold at ``u_fanout_mem`` and ``u_head_mem``, and at least
+       0.15 ns left at every macro. Section 12 gives that figure.
+     - Swap on R9's extraction
+   * - DR-56
+     - One clkbuf_1 moves a register by 0.16 to 0.24 ns at ss, not 0.3 ns,
+       and the useful-skew rule could leave an outgoing path below zero.
+     - minor
+     - The step is not in the flow (see above).
+     - Run R10 (trial)
+   * - DR-57
+     - The change also repairs hold from the scan inputs from the clock
+       tree on, which neither the summary nor the specification stated.
+     - note
+     - The functional constraints keep their hold exception on the scan
+       inputs except in the flow's stages, which repair to the shift mode's
+       budget. Section 12 gives that budget.
+     - Run R10 (hold in shift)
+   * - DR-58
+     - With port 0 of ``u_head_mem`` clocked about 0.8 ns after port 1 at
+       ss, the rule that a write is seen by a read at the next edge rests on
+       the macro's internal timing, which its model does not give.
+     - note
+     - Argued, not checked: the skew is under a tenth of the cycle, and the
+       read at the next edge comes 11.9 ns after the write's edge.
+     - None

@@ -1060,15 +1060,21 @@ Clusters of 20 within 80 um left leaves of 4 to 17 sinks and spread the
 register arrivals over 0.82 ns between the 5th and 95th percentiles at the
 slow corner, against 0.75 ns with 12 (runs C7 and C8). A
 register that the builder leaves on a branch net gets a leaf buffer beside
-it, and every SRAM clock pin (``clk1`` facing the center band, ``clk0`` on
-the west side near the outer band) has a clkbuf_4 of its own at the pin.
+it. Every SRAM clock pin (``clk1`` facing the center band, ``clk0`` near the
+outer band) has two cells of its own below the SRAM tree: a clkbuf_8 halfway
+between its leaf and the pin, and a delay cell (dlygate4sd3_1) at the pin.
+Port 0 of ``u_head_mem`` (``clk0``) has a second delay cell
+(clkdlybuf4s50_1) after the first, since its write data and address come
+from the visit's decision, the longest path into any macro. The skew between
+the two ports of that macro stays far below the cycle, so a write sampled at
+one edge is still seen by a read sampled at the next.
 
 A gated register sees the clock through its gate and the gate's tree, about
 three buffer stages at the slow corner. The gate tree is two levels
 shallower than the register tree and has no tap, so gated and free
 registers reach nearly the same mean. The SRAM tree is three levels
-shallower, and the buffer at each pin places the pins inside the window of
-section 12, after the register mean.
+shallower, and the delay cells at the pins place the pins inside the window
+of section 12, after the register mean.
 
 ``ref_clk`` has its own root buffer at its pin and leaf buffers of at most
 12 sinks each: three for the timebase in the center band and one for the
@@ -1103,9 +1109,9 @@ Register clock pin slew, worst         219 ps           130 ps           99 ps
 
 With global-route parasitics the register mean of run C2 rises to 4.26 ns
 at the slow corner, the port registers stay within -0.24 to +0.28 ns, and the
-SRAM clock pins move to +0.24 to +0.52 ns. Two ``clk0`` pins reached round
-their macros (``u_group_mem`` and ``u_link_b0_lo``) then lie past the late
-limit of section 12.
+SRAM clock pins move to +0.24 to +0.52 ns. That tree had a clkdlybuf4s25_1 at
+each SRAM pin, and the routed design clocked the macros earlier than its
+global route did (run R9).
 
 12. Timing budgets
 ==================
@@ -1132,10 +1138,12 @@ estimates.
        estimate) and the 0.15 ns by which an SRAM clock pin may come before
        the register mean.
    * - SRAM read, data pins to the next register
-     - 4.3 to 4.5 ns (estimate)
+     - 3.0 to 3.3 ns (estimate)
      - Half period 6.33 ns less 0.32 ns variation, 0.38 ns uncertainty,
-       0.45 ns SRAM clock offset, 0.42 to 0.58 ns access time (0.383 to
-       0.529 ns typical plus 10%) and about 0.3 ns register setup.
+       1.5 ns SRAM clock offset, 0.15 to 0.27 ns for the falling edge
+       through the delay cells at the pin (slower than the rising edge, and
+       derated), 0.42 to 0.58 ns access time (0.383 to 0.529 ns typical plus
+       10%) and about 0.3 ns register setup.
    * - West inputs and outputs
      - 7.2 ns
      - 12.66 ns less 5.1 ns outside and 0.38 ns uncertainty, from the mean
@@ -1159,18 +1167,22 @@ estimates.
        every corner, the sign-off limit for a block with macros. The port
        budgets above count from that mean.
    * - SRAM clock pins
-     - -0.15 to +0.45 ns
+     - -0.15 to +1.5 ns
      - Offset from the registers' mean clock arrival at every corner. The
        read data leaves after the falling edge, so a later SRAM clock takes
        time from the half-cycle read path, and an earlier one from the paths
-       into the macro, the visit loop's link address among them. At
-       placement (run R3) the read paths had 5.05 ns of slack at the slow
-       corner and the paths into the macros 0.0 to 0.2 ns, so the pins come
-       after the mean at the slow corner. The late limit keeps the read
-       budget above. At the fast corner the pins measured -0.05 to 0.00 ns
-       from the mean (run C2), against 0.41 ns of hold at the macro inputs
-       at placement, and the sign-off hold check at ss and ff judges those
-       inputs directly.
+       into the macro, the visit loop's link address among them. The routed
+       design of run R9 clocked the macros 0.2 to 0.4 ns before the mean at
+       the slow corner and missed setup into six of them by up to 0.850 ns
+       (``u_head_mem``, from the visit's decision), with at least 4.87 ns
+       left on every read path. The delay cells at the pins (section 11.5)
+       therefore place the pins after the mean, port 0 of ``u_head_mem``
+       the furthest. The late limit leaves the read budget above at least
+       3 ns. The sign-off hold check at ss and ff judges the macro inputs
+       directly: on R9's extraction with a dlygate4sd3_1 in place of each
+       clkdlybuf4s25_1, STA gave 0.22 ns less hold at the fast corner and
+       at least 0.15 ns left at every macro. These figures rest on the
+       typical-only SRAM model and are estimates.
    * - Clock transition
      - 150 ps
      - Every register clock pin at the typical corner.

@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 
 # Window of the SRAM clock pins around the register mean
 set sram_early 0.150
-set sram_late  0.450
+set sram_late  1.500
 
 # One corner per session, so that no arrival mixes the two
 define_corners $corner

@@ -3,6 +3,11 @@
 # ==============================================================================
 
 source flow/scripts/util.tcl
+# Hold from the scan inputs is repaired with the rest (see the functional
+# constraints): run R9 missed hold in shift by 0.076 ns at ff from scan_in[5]
+# to the core reset synchronizer's first stage, where the chain starts
+# beside its port.
+set ::scan_input_hold 1
 open_stage $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -218,14 +223,18 @@ puts "Leaf buffers for lone registers: $lone"
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each SRAM clock pin gets two buffers of its own below the SRAM tree. The
-# tree's leaves reach pins up to 2 mm away, and with a single buffer at the
-# pin their far ends saw a 2.27 ns transition at global route (run R4). The
-# first buffer stands halfway between its leaf and its pin and drives the
-# second half. The second, a delay buffer at the pin, brings the pin into the
-# window of section 12: the halfway buffer alone left the pins 0.38 to 0.64
-# ns before the register mean at the slow corner (run C3), and a clkbuf_1 at
-# the pin 0.01 to 0.33 ns before it (run R5 at the tree).
+# Each SRAM clock pin gets a buffer halfway from its leaf, since a single
+# buffer at the pin left the far ends at a 2.27 ns transition, and a delay
+# cell at the pin. The delay clocks the macros after the registers: reads
+# have over 4 ns to spare, while the paths into the macros bind. Port 0 of
+# u_head_mem, written from the visit's decision, takes a second delay cell.
+set sram_delay_cell  sky130_fd_sc_hd__dlygate4sd3_1
+set sram_extra_delay {u_head_mem.u_macro/clk0}
+foreach name $sram_extra_delay {
+    if {$name ni [lmap pin $srams {get_full_name $pin}]} {
+        error "$name is not an SRAM clock pin on the trunk"
+    }
+}
 foreach pin $srams {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
@@ -240,9 +249,15 @@ foreach pin $srams {
         -location [list [microns $x] [microns $y]] -buffer_name clkbuf_sram -net_name clknet_sram]
     [sta::sta_to_db_net [output_net $driver]] setSigType CLOCK
     lassign [$iterm getAvgXY] found x y
-    set driver [insert_buffer -load_pins [list $pin] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
-        -location [list [microns $x] [microns $y]] -buffer_name clkbuf_sram_pin -net_name clknet_sram_pin]
-    [sta::sta_to_db_net [output_net $driver]] setSigType CLOCK
+    set cells [list $sram_delay_cell]
+    if {[get_full_name $pin] in $sram_extra_delay} {
+        lappend cells sky130_fd_sc_hd__clkdlybuf4s50_1
+    }
+    foreach cell $cells {
+        set driver [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+            -location [list [microns $x] [microns $y]] -buffer_name clkbuf_sram_pin -net_name clknet_sram_pin]
+        [sta::sta_to_db_net [output_net $driver]] setSigType CLOCK
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -318,6 +333,7 @@ set hold_margin 0.05
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION) -repair_tns 100
 estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
 
 detailed_placement

@@ -3,6 +3,11 @@
 # ==============================================================================
 
 source flow/scripts/util.tcl
+# Hold from the scan inputs is repaired with the rest (see the functional
+# constraints): run R9 missed hold in shift by 0.076 ns at ff from scan_in[5]
+# to the core reset synchronizer's first stage, where the chain starts
+# beside its port.
+set ::scan_input_hold 1
 set ::clock_tree_built 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
@@ -70,7 +75,13 @@ set hold_margin 0.05
 # extraction, which read 0.38 ns on the worst paths of run R4.
 set setup_margin 0.3
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+# The electrical margins at global route are twice those of placement: the
+# detailed route of run R9 left 18 pins up to 5% over the transition limit
+# and 7 up to 6% over capacitance with 10% here.
+set slew_margin 20
+set cap_margin  20
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
     -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
@@ -106,7 +117,7 @@ check_antennas -report_file $reports/antennas.rpt
 # Diodes load the nets they protect, and jumpers move wire to met3 and met4,
 # so the electrical repair runs again on the final routes.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin \
     -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement

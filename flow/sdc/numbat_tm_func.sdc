@@ -73,9 +73,9 @@ set_output_delay {*}$core_clock 0.0 [get_ports {scan_out[0] scan_out[1] scan_out
 set_output_delay {*}$ref_clock  0.0 [get_ports {scan_out[7]}]
 set_max_delay 12.66 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 12.66 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# The repair stage on the routed extraction sets ::scan_input_hold, and then
-# repairs hold from the scan inputs to the shift mode's budget, which is the
-# same 0 ns after the mean clock arrival.
+# The flow's clock-tree, global-route and routed-repair stages set
+# ::scan_input_hold, and then repair hold from the scan inputs to the shift
+# mode's budget, which is the same 0 ns after the mean clock arrival.
 if {![info exists ::scan_input_hold] || !$::scan_input_hold} {
     set_false_path -hold -from [get_ports {scan_in[*]}]
 }
