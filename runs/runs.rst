@@ -296,3 +296,23 @@ deciding runs follow the table.
      - 0 router, 2 met4 min-area
      - 49%
      - ``route_r9.rst``
+   * - R10n
+     - RTL of commit 981d6dc; SRAM clock pins after the register mean, scan-input hold and 20% electrical margins from the tree on
+     - sign-off of the detailed route before its diode round (variant r10n)
+     - -0.423
+     - -4.1
+     - 0.037
+     - 0 gcells
+     - 0
+     - 50%
+     - ``route_r10.rst``
+   * - R10
+     - R10n with one diode round after detailed routing (844 diodes, other cells locked)
+     - sign-off (base)
+     - -0.500
+     - -5.2
+     - 0.014
+     - 0 gcells
+     - 0
+     - 50%
+     - ``route_r10.rst``

@@ -68,21 +68,14 @@ detailed_route {*}$route_args
 write_db [file rootname $::env(STAGE_OUT)]_routed.odb
 
 # Antennas
-# The antenna ratio is repaired at global route, and the nets still over it
-# after detailed routing are reported here and left as they are. A diode
-# round on the routed design reroutes like a whole detailed route: in run R9
-# its 929 diodes for 293 nets, placed with every other cell locked, gave the
-# router 30,417 violations, and 1,791 were left after 9 iterations and
-# 30 minutes. The clock trunk's non-default rule is taken off, since the
-# repair stage on the extraction routes incrementally on this database, and
-# with it the global router stopped with a heap underflow (GRT-0183). Its
-# wires keep their width.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-set antenna_rounds 0
+# The global router's antenna check counts the driver's diffusion on every
+# layer, while on the routed wires a gate's island on a lower layer often
+# reaches its driver only through a higher one, with the rule of a gate
+# alone (400 on the side area). The global-route stage's repair left 58
+# nets over the ratio and the detailed route of run R9 293. One diode round
+# follows here, with every other cell locked, and the detailed router then
+# routes the diodes. The nets still over the ratio are reported.
+set antenna_rounds 1
 antenna_rounds $reports $route_args $antenna_rounds {} 0
 global_connect
 

@@ -136,6 +136,60 @@ proc route_changed {route_args changed reach_um} {
     error "detailed route stopped five times on pins without access"
 }
 
+# The clock trunk's non-default rule stops the incremental global route with
+# a heap underflow (GRT-0183) on a routed design, so it is taken off for the
+# global router and put back for the detailed router: a detailed route
+# without it left the trunk open in run R9.
+proc strip_rules {} {
+    set rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $rules
+}
+
+proc restore_rules {rules} {
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
+}
+
+# A diode at each gate pin that check_antennas reports over the ratio, placed
+# on the pin and legalized with the other new cells
+proc antenna_diodes {report} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    check_antennas -report_file $report
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pin ""
+    set done [dict create]
+    foreach line $lines {
+        if {[regexp {^Net: } $line]} {
+            set pin ""
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line match pin]} continue
+        if {$pin eq "" || ![string match *VIOLATED* $line] || [dict exists $done $pin]} continue
+        dict set done $pin 1
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set box   [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master ANTENNA_ROUTED_[dict size $done]]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+    }
+    return [dict size $done]
+}
+
 # Diode rounds on nets still over the antenna ratio. Every placed cell is
 # locked while the diodes go in, so that their legalization moves no other
 # cell: with the cells free, the diodes for 253 nets of run R7 moved enough
@@ -152,7 +206,9 @@ proc antenna_rounds {reports route_args rounds changed reach_um} {
                 lappend locked $inst
             }
         }
+        set rules [strip_rules]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+        restore_rules $rules
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }

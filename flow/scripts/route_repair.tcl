@@ -17,13 +17,9 @@ set_propagated_clock [all_clocks]
 set reports [file dirname [file dirname $::env(STAGE_OUT)]]/reports/repair
 file mkdir $reports
 
-# The clock trunk's non-default rule stops the incremental global route with
-# a heap underflow (GRT-0183) on a routed design. Its wires keep their width.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
+# The clock trunk's non-default rule is off for the global router and back
+# for the detailed router (see strip_rules).
+set rules [strip_rules]
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -45,11 +41,16 @@ report_check_types -max_slew -max_capacitance -violators > $reports/electrical_b
 # Hold is repaired here, on the final wires. The diodes that the antenna
 # rounds add afterwards only slow the nets they sit on. The margins cover the
 # estimate on the changed nets.
-set setup_margin 0.02
+set setup_margin 0.1
 set hold_margin  0.02
 set before [cell_state]
 
-repair_design -slew_margin 0 -cap_margin 0 -max_utilization $::env(MAX_UTILIZATION)
+# Each gate pin over the antenna ratio on the routed wires gets a diode ahead
+# of the repair, so that the repair sees its load. The reroute below keeps
+# most routes, so the diode protects the gate again.
+puts "Antenna diodes at gate pins over the ratio: [antenna_diodes $reports/antennas_routed.rpt]"
+
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $setup_margin -max_utilization $::env(MAX_UTILIZATION) -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
 report_corners
@@ -67,6 +68,7 @@ puts "Cells added, resized or moved: [llength $changed]"
 # met1 shorts; a whole detailed route from the global routes converged in
 # the detailed-route stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
+restore_rules $rules
 puts "Nets cleared: [clear_signal_wires]"
 set route_args [list -output_drc $reports/drc.rpt -verbose 1]
 route_changed $route_args $changed 0

@@ -8,38 +8,32 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R9](runs/img/numbat_tm_route_r9.png)
+![Routed design, run R10](runs/img/numbat_tm_route_r10.png)
 
-The picture shows met1 to met3 of run R9's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R10's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them.
 
 ## Status
 
-The design is **not signed off**. Run R9 took the RTL of commit 981d6dc to
-GDS twice, and both databases were signed off with `--record`
-(`runs/route_r9.rst`):
+The design is **not signed off**. Run R10 took the RTL of commit 981d6dc
+from placement to GDS with the SRAM clock pins moved after the register mean,
+hold from the scan inputs repaired from the clock tree on, and one diode
+round after detailed routing (`runs/route_r10.rst`). Both of its databases
+were signed off with `--record`:
 
-- **R9n**, the detailed route as the default chain builds it
-  (`make final`): SIGNOFF FAIL. Setup misses by 0.850 ns at the slow corner
-  on 110 endpoints (the data and address pins of `u_head_mem`), hold in
-  shift by 0.076 ns at ff from `scan_in[5]`, 18 pins are over the transition
-  limit and 7 over capacitance, 293 nets break the antenna rule, and the
-  crossing entry of the timebase named a register that this netlist does not
-  merge (since corrected). Clocks, bench, coverage, mutants, gate-level
-  simulation, equivalence, IR drop, DRC and LVS pass.
-- **R9 base**, with the repair stage on the routed extraction
-  (`make route-repair`, then `make final ROUTED_DB=.../5_3_repair.odb`):
-  SIGNOFF FAIL. Setup misses by 0.701 ns on 144 endpoints; hold is met at
-  every corner in both modes and no pin is over the transition limit, but
-  the stage's reroute of every signal net left the clock trunk
-  `clk_trunk30831` open, with two met4 minimum-area violations, so this
-  database is not usable and the repair stage stays out of the chain.
+- **R10** (`make final`, the default chain): SIGNOFF OPEN. Setup misses by
+  0.500 ns at the slow corner on 38 register paths in the search and enqueue,
+  2 pins are over the transition limit and 1 over capacitance, and 87 nets
+  break the antenna rule. Hold is met at every corner in both modes. Clocks,
+  bench, coverage, mutants, gate-level simulation, equivalence, IR drop, DRC,
+  LVS and routing pass.
+- **R10n**, the detailed route before its diode round: SIGNOFF OPEN, setup
+  -0.423 ns (33 endpoints), the same electrical pins, 269 antenna nets.
 
-The repair stage estimated -0.115 ns before routing again and lost most of
-it to the nets whose drivers it resized, which it estimates from their
-global routes. The industrial stepping has no routed database on a current
-base: its first round on R9n (run IT3) was stopped in its route. The table
+The repair stage on R10n's extraction (estimate +0.100 ns before routing
+again) routed to 0 violations with 208 antenna nets, and was not signed off.
+The industrial stepping has no routed database on a current base. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
@@ -50,10 +44,10 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -0.701 ns (144 endpoints, -42.7 ns in all); -0.850 ns without the repair stage | R9, R9n |
-| Setup at tt and ff, func; setup in shift | met | see `runs/route_r9.rst` | R9 |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (R9n missed it in shift by 0.076 ns at ff from `scan_in[5]`) | R9 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 0 pins over transition, 2 over capacitance at ss (worst 119.6 fF against 115.4 fF) | R9 |
+| Setup at ss 1.60 V 100 C, func | met | -0.500 ns (38 endpoints, -5.2 ns in all); -0.423 ns before the diode round | R10, R10n |
+| Setup at tt and ff, func; setup in shift | met | met | R10 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.014 ns) | R10 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | 2 pins over transition (1.517 ns against 1.491 ns), 1 over capacitance (27.47 fF against 26.56 fF) | R10 |
 | Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.94 ns mean, 0.88 ns skew | R9n |
 | Port skew at the port registers | 0.5 ns | 0.314 ns at ss | R9n |
 | Clock transition | 150 ps at tt | 122 ps | R9n |
@@ -61,9 +55,9 @@ the run or commit that gave each (records in `runs/`).
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
 | Standard cells | about 36,000 planned | 49,391 after synthesis, 62,793 placed with buffers, taps and diodes | commit 981d6dc, R9n |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% on VDD (12.6 mV), 0.67% on VSS | R9n |
-| Power on the workload | reported | 190.5 mW, of which 142.5 mW SRAMs (estimate) | R9n |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 on R9n; the repair stage's reroute left the clock trunk open on R9 | R9n, R9 |
-| Antennas | clean | 287 nets after detailed routing (no diode round after it) | R9, listed |
+| Power on the workload | reported | 190.3 mW (estimate) | R10 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R10 |
+| Antennas | clean | 87 nets after one diode round on the routed design, 269 before it | R10, R10n, listed |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | R9n, R9 |
 | Bench | every run passes | 12 of 12 | bench, commit 3c7253f |
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R9n, R9 |
