@@ -697,9 +697,13 @@ with checks of its own on the buffer.
      - minor
      - An assertion in the enqueue requires at most one live entry per
        subscriber. With the clause removed it fails in
-       ``test=queue_restart``. No directed run reaches the wrapped case with
-       a copy at its class limit, so that case is open.
-     - ``test=queue_restart`` (assertion)
+       ``test=queue_restart``. ``test=buffer_wrap`` reaches the wrapped
+       case through the ports: with the clause removed and the assertion
+       compiled out, its copy at the class limit is dropped (round 3,
+       unexpected release at cycle 8,238), and it passes on the RTL. The
+       case where the stale entry would let a copy through cannot occur,
+       since the stale entry is always the older one.
+     - ``test=queue_restart`` (assertion), ``test=buffer_wrap``
    * - DR-65
      - Section 5.3, the hazard table and the verification plan did not
        describe the cancelled entries.

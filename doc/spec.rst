@@ -1355,9 +1355,11 @@ the review findings that each checks.
        while its write-backs drain, so that no head address is read and
        written in one cycle) and ``test=queue_restart`` (copies that restart
        a queue while a write-back of it waits in the head write buffer, with
-       no drop under the class limits). The sign-off bench takes twelve runs,
-       so these two run apart.
-     - DR-62, DR-63
+       no drop under the class limits) and ``test=buffer_wrap`` (two
+       write-backs of one subscriber held in the buffer across its wrap, then
+       a copy that fills the queue exactly to its class limit and must be
+       kept). The sign-off bench takes twelve runs, so these three run apart.
+     - DR-62, DR-63, DR-64
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --

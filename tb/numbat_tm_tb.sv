@@ -3542,6 +3542,93 @@ module numbat_tm_tb;
   endtask
 
   // ==========================================================================
+  // Test: head write buffer wrap
+  // ==========================================================================
+
+  // Subscriber 60, with a quantum of one copy, and subscriber 61, with a
+  // quantum of sixteen copies, rotate with no other queue backlogged, so
+  // every visit ends with a head write-back. A train of zero-length copies
+  // to idle subscriber 62 keeps port 0 of the head table from draining the
+  // head write buffer, so two write-backs of subscriber 60 wait there while
+  // subscriber 61 runs a long visit. A copy to subscriber 60 then fills its
+  // queue exactly to the class limit and must be kept. Each round starts
+  // from a core reset, so the buffer starts at its first entry, and the
+  // train starts one visit later than in the round before. That moves the
+  // two write-backs two entries along, so in two of the eight rounds the
+  // older one sits at the higher entry.
+  task automatic test_buffer_wrap();
+    localparam int SHORT        = 60;
+    localparam int LONG         = 61;
+    localparam int IDLE         = 62;
+    localparam int SHORT_COPIES = 20;
+    localparam int LONG_COPIES  = 224;
+    localparam int LIMIT_BYTES  = 64 * SHORT_COPIES;
+    int pair[$];
+    longint short_mark;
+    longint probe_index;
+    int probe_length;
+
+    pair = '{SHORT, LONG};
+    set_subscriber(SHORT, 64, ALL_ONES_RATE);
+    set_subscriber(LONG, 16 * 64, ALL_ONES_RATE);
+    model.tokens_ample[SHORT] = 1;
+    model.tokens_ample[LONG] = 1;
+    flush_ingress();
+
+    for (int round = 1; round <= 8; round++) begin
+      drain_quick();
+      core_reset(3, read_word(TABLE_STATUS, 0));
+      set_limit(1, LIMIT_BYTES);
+      short_mark = model.sent_copies[SHORT];
+
+      // both backlogs queued before the first refill
+      for (int i = 0; i < SHORT_COPIES; i++)
+        void'(send(unicast_word(SHORT, handle(), 64, 0, i)));
+      for (int i = 0; i < LONG_COPIES; i++)
+        void'(send(unicast_word(LONG, handle(), 64, 0, i)));
+
+      // train from the middle of a long visit
+      wait_sent(SHORT, short_mark + round, IDLE, 0);
+      wait_sent(LONG, model.sent_copies[LONG] + 4, IDLE, 0);
+      wait_sent(SHORT, model.sent_copies[SHORT] + 2, IDLE, 1);
+      wait_sent(LONG, model.sent_copies[LONG] + 6, IDLE, 1);
+
+      // copy at the class limit
+      probe_length = LIMIT_BYTES - int'(model.pending_bytes[SHORT]);
+      expect_true(probe_length >= 1 && probe_length <= MAX_LENGTH,
+                  $sformatf("round %0d: no copy length reaches the class limit from %0d bytes queued",
+                            round, model.pending_bytes[SHORT]));
+      $display("round %0d: copy of %0d bytes to subscriber %0d with %0d bytes queued, class limit %0d",
+               round, probe_length, SHORT, model.pending_bytes[SHORT], LIMIT_BYTES);
+      probe_index = send(unicast_word(SHORT, handle(), probe_length, 1, round));
+
+      // train until the copy has passed its lookup
+      while (taken_count <= probe_index + 4) begin
+        if (ingress.size() < 2)
+          void'(send(unicast_word(IDLE, handle(), 0, 0, 0)));
+        step(1);
+      end
+      drain_quick();
+    end
+    check_settled_tables(pair);
+  endtask
+
+  // Waits until subscriber s has sent count copies, with zero-length copies
+  // to an idle subscriber at the port in every cycle when feed is set
+  task automatic wait_sent(int s, longint count, int idle_subscriber, bit feed, int timeout = 20000);
+    longint start;
+    start = cycle;
+    while (model.sent_copies[s] < count) begin
+      if (feed && ingress.size() < 2)
+        void'(send(unicast_word(idle_subscriber, handle(), 0, 0, 0)));
+      step(1);
+      if (cycle - start > timeout)
+        finish_fail($sformatf("subscriber %0d sent %0d copies in %0d cycles, %0d expected",
+                              s, model.sent_copies[s], timeout, count));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3595,6 +3682,7 @@ module numbat_tm_tb;
       "bitmap":        test_bitmap();
       "tail_readback": test_tail_readback();
       "queue_restart": test_queue_restart();
+      "buffer_wrap":   test_buffer_wrap();
       default:         finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
