@@ -1378,9 +1378,21 @@ the review findings that each checks.
 
 The mutants check of sign-off leaves eight survivors on the RTL. Six of them
 cannot change a port, as the table below argues by hand (no formal proof was
-run). Mutants 107 and 109 move one internal SRAM port slot by a cycle. No
-bench run showed a port effect of either, and neither has a test or a proof,
-so both are listed.
+run). Mutants 107 and 109 move one internal SRAM port slot by a cycle, and
+neither has a test or a proof, so both are listed.
+
+Mutant 107 issues a head read with the pick stage empty. When head port 1 is
+busy, the read takes the port 0 slot in which the head write buffer would
+drain, so that entry drains a cycle later and a backlogged subscriber's pick
+is refused for longer. In 13 of 40 random runs of an exploratory bench that
+is not part of the project, with two to six backlogged subscribers, the copies of two subscribers then left in swapped order, with
+the same copies and the same order within each queue. The interface
+specification (section 5.3) leaves the order between subscribers free, so no
+check of it is made. Mutant 109 holds back a deferred write in pending slot 5
+to an odd node for a cycle. Reads take that pointer from the pending store
+until it retires, so it could only delay copy forming at the hold of four
+pending writes. No bench run and none of about 470 runs of that exploratory
+bench reached that state.
 
 ======= ============================================ =============================================
 Mutant  Change                                       Reason it cannot change a port
