@@ -9,9 +9,8 @@ HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
 # The final database is the detailed route (5_2_route.odb), and for the
 # stepping its ECO. The repair on the routed extraction (5_3_repair.odb,
-# make route-repair) is selected with ROUTED_DB: in run R9 its reroute left
-# the clock trunk open (clk_trunk30831, with two met4 minimum-area
-# violations), so it is not in the chain.
+# make route-repair) is selected with ROUTED_DB. It is not in the chain: in
+# run R12 the detailed route of its changed nets did not converge.
 ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
 KLAYOUT        ?= klayout
 

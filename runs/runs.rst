@@ -366,3 +366,33 @@ deciding runs follow the table.
      - not run
      - 49%
      - ``route_r11.rst``
+   * - R12n
+     - RTL of commit 22c9fe9 (head write buffer fixes), committed flow from synthesis
+     - detailed route, extracted with the sign-off rules (not signed off)
+     - -0.960
+     - -15.1
+     - -0.037
+     - 0; incremental routes clear
+     - 0
+     - 49%
+     - ``route_r12.rst``
+   * - R12
+     - R12n with one diode round (1,157 diodes, other cells locked)
+     - diode round routing (76 violations left at this record)
+     - not measured
+     - not measured
+     - not measured
+     - 0; incremental routes clear
+     - not finished
+     - 49%
+     - ``route_r12.rst``
+   * - R12e
+     - R12n with the repair stage on its extraction, changed nets routed again
+     - detailed route of the changed nets stopped at 10,693 violations
+     - +0.074 (estimate)
+     - 0
+     - 0.020
+     - incremental route congested
+     - not finished
+     - 49%
+     - ``route_r12.rst``

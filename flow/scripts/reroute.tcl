@@ -84,18 +84,6 @@ proc clear_wires {changed reach_um} {
     return [dict size $nets]
 }
 
-# Every signal net loses its wires, and keeps its global route; the clock
-# nets keep theirs, with the width that the tree's rule gave them.
-proc clear_signal_wires {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
-    }
-    return $count
-}
-
 # Detailed route of the nets without wires. Where the router stops on a pin
 # without an access point (DRT-1231), that cell's nets lose their wires too
 # and the router starts again. Where the message does not name the pin, the
@@ -158,36 +146,87 @@ proc restore_rules {rules} {
     }
 }
 
-# A diode at each gate pin that check_antennas reports over the ratio, placed
-# on the pin and legalized with the other new cells
-proc antenna_diodes {report} {
+# Nets over the antenna ratio, from the report of check_antennas
+proc antenna_nets {report} {
+    check_antennas -report_file $report
+    set nets [dict create]
+    set channel [open $report]
+    foreach {match name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+        dict set nets $name 1
+    }
+    close $channel
+    return $nets
+}
+
+# A diode at each gate pin over the ratio on the given nets, placed on the
+# pin for the legalizer to move beside it. The net keeps its wires.
+proc diodes_beside_gates {report nets} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    check_antennas -report_file $report
     set channel [open $report]
     set lines [split [read $channel] \n]
     close $channel
+    set net ""
     set pin ""
-    set done [dict create]
+    set inserted 0
     foreach line $lines {
-        if {[regexp {^Net: } $line]} {
+        if {[regexp {^Net: (\S+)} $line match net]} {
             set pin ""
             continue
         }
         if {[regexp {^\s+Pin:\s+(\S+)} $line match pin]} continue
-        if {$pin eq "" || ![string match *VIOLATED* $line] || [dict exists $done $pin]} continue
-        dict set done $pin 1
+        if {$pin eq "" || ![string match *VIOLATED* $line] || ![dict exists $nets $net]} continue
         set slash [string last / $pin]
         set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set term  [string range $pin [expr {$slash + 1}] end]
+        set pin   ""
         if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set iterm [$inst findITerm $term]
         set box   [$iterm getBBox]
-        set diode [odb::dbInst_create $block $master ANTENNA_ROUTED_[dict size $done]]
+        set name  ANTENNA_REPAIR_[incr ::repair_diodes]
+        while {[$block findInst $name] ne "NULL"} {
+            set name ANTENNA_REPAIR_[incr ::repair_diodes]
+        }
+        set diode [odb::dbInst_create $block $master $name]
         $diode setLocation [$box xMin] [$box yMin]
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect [$iterm getNet]
+        incr inserted
     }
-    return [dict size $done]
+    return $inserted
+}
+set ::repair_diodes 0
+
+# Every placed standard cell is locked, for a legalization that must move
+# only the cells added since.
+proc lock_placed {} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# repair_timing takes a routed design's parasitics as extracted and estimates
+# no net that it changes, so the routed state is hidden from it.
+proc repair_timing_estimated {args} {
+    rename ::design_is_routed ::design_is_routed_as_built
+    proc ::design_is_routed {args} { return 0 }
+    set failed [catch {repair_timing {*}$args} result]
+    rename ::design_is_routed {}
+    rename ::design_is_routed_as_built ::design_is_routed
+    if {$failed} {
+        error $result
+    }
 }
 
 # Diode rounds on nets still over the antenna ratio. Every placed cell is
@@ -199,19 +238,11 @@ proc antenna_rounds {reports route_args rounds changed reach_um} {
     while {[set violations [check_antennas -report_file $reports/antennas_$round.rpt]] && $round < $rounds} {
         puts "Antenna round $round: $violations nets over the ratio"
         set before [cell_state]
-        set locked {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
+        set locked [lock_placed]
         set rules [strip_rules]
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
         restore_rules $rules
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
+        unlock_cells $locked
         set moved 0
         set added 0
         foreach inst [changed_cells $before] {

@@ -31,19 +31,24 @@ were signed off with `--record`:
 - **R10n**, the detailed route before its diode round: SIGNOFF OPEN, setup
   -0.423 ns (33 endpoints), the same electrical pins, 269 antenna nets.
 
-The repair stage on R10n's extraction (estimate +0.100 ns before routing
-again) routed to 0 violations with 208 antenna nets, and was not signed off.
+Run R11 (`runs/route_r11.rst`) found that the global-route stage of every
+earlier run rerouted clock nets through met1 and met2 after moving clock
+cells, and that its overflow checks read reports that were never written.
+The stage now locks the clock cells while it legalizes and judges each route
+by the router's own warning. Two functional faults in the enqueue's head
+write buffer, found by a randomized bench, are fixed and have directed runs
+(DR-62 to DR-64).
 
-Run R11 (`runs/route_r11.rst`) rebuilt the design on a new machine and
-stopped at global route. It found that the global-route stage of every run
-so far rerouted clock nets through met1 and met2 after moving clock cells
-(2.0 ns lost on R11a), and that its overflow checks after each repair read
-reports that were never written. The stage now locks the clock cells while
-it legalizes, judges each route by the router's own warning and stops on a
-clock net on the signal layers. The search's pointer-word change of that
-run cost more in wiring than it saved and was taken out. Two functional
-faults in the enqueue's head write buffer, found by a randomized bench, are
-fixed and have directed runs (DR-62, DR-63).
+Run R12 (`runs/route_r12.rst`) takes the current RTL from synthesis through
+the committed flow. Its global route ended at -0.177 ns with clear
+incremental routes, and its detailed route reads -0.960 ns at the slow
+corner on the extraction (R10n: -0.423 ns) and -0.037 ns of hold at ff,
+with 318 nets over the antenna ratio before its diode round. A repair on
+that extraction estimated +0.074 ns and met hold with 236 cells added or
+resized, but the detailed route of its 622 changed nets did not converge
+(10,693 violations when stopped), so the repair stage (`make route-repair`)
+stays out of the default chain. R12 has not been signed off.
+
 The industrial stepping has no routed database on a current base. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
@@ -70,7 +75,7 @@ the run or commit that gave each (records in `runs/`).
 | DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R10 |
 | Antennas | clean | 87 nets after one diode round on the routed design, 269 before it | R10, R10n, listed |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | R9n, R9 |
-| Bench | every run passes | 12 of 12, and the 2 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, this session's RTL |
+| Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R9n, R9 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
@@ -78,13 +83,12 @@ the run or commit that gave each (records in `runs/`).
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-setup after routing (R8 to be routed and repaired on its extraction), the
-antenna ratio, which has to be met before detailed routing because diode
-rounds on the routed design do not converge in time, the multicast and
-requeue cases DR-45 to DR-47, the refill stall DR-48, the half-rate copies
-of DR-38, and the stepping ECO on a base that meets its targets. The repair
-stage on the routed extraction (`make route-repair`) is not in the default
-chain: on R9 its reroute left the clock trunk open.
+setup after routing, where the detailed router takes single nets in the
+search and around the SRAM pins well away from their global routes and the
+repair on the extraction cannot yet be routed; the antenna ratio, whose diode
+round on the routed design takes hours; the multicast and requeue cases
+DR-45 to DR-47; the refill stall DR-48; and the stepping ECO on a base that
+meets its targets.
 
 ## Documents
 
@@ -111,8 +115,8 @@ netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 of every chain of the stitched netlist with its rejection of a broken chain
 (`make scan-shift scan-shift-case`), and the directed bench runs beyond the
 sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 22 minutes (9 steps passed) on a
-clean clone of commit 0fb2e25 on 15 cores.
+before the head write buffer fixes. It took 24 minutes (9 steps passed) on a
+clean clone of commit c7ef6e0 on 15 cores, beside an 8-thread detailed route.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
