@@ -35,9 +35,12 @@ the sign-off rules (``flow/scripts/extract.tcl``) after it.
    * - Detailed route, extracted (R12n)
      - -0.960 / -15.1 ns (R10n: -0.423 / -4.1)
      - -0.037 ns
+   * - After the diode round, flow extraction
+     - -0.730 / -15.4 ns
+     - -0.045 ns
    * - After the diode round, sign-off (R12)
-     - not measured
-     - not measured
+     - -0.730 / -15.4 ns
+     - -0.045 ns (tt: -0.050 ns)
 
 The incremental routes of the global-route stage ended clear, and no clock
 net ran on the signal layers. The stage's worst paths were
@@ -77,9 +80,33 @@ path.
 3. Sign-off
 ===========
 
-The diode round's detailed route had 76 violations left after 47 minutes,
-falling by a few per iteration on one thread, when this record was written.
-R12 has not been signed off yet.
+The diode round took 2 hours 4 minutes to 0 router violations, the last
+hour on one thread under 200, and left 71 nets over the ratio (R10: 87).
+``make final`` and the sign-off run with ``--record`` followed::
+
+    SIGNOFF OPEN numbat_tm-base (not signed off): 26 passed; open: antenna, slack, electrical
+      fail nets: 71 nets break an antenna rule
+      fail slew/func/ss_100C_1v60: 4 pins over; worst _62637_/A1 1.503 ns (at most 1.5)
+      fail setup/func/ss_100C_1v60: -0.72972 ns, u_search.hold_set_subscriber_q[6]
+        to u_search.word_first[72]; 104 of 13495 endpoints miss, by 15.41 ns in all
+      fail hold/func/tt_025C_1v80: -0.050267 ns, u_search.g_word[15].held_word[11]
+        to u_search.g_word[7].held_word[9]/SCD; 5 of 13453 endpoints miss
+      fail hold/func/ff_n40C_1v95: -0.045102 ns, the same path; 8 endpoints miss
+      (hold in shift: the same figures)
+
+Capacitance, clocks, bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, IR drop, power (191.6 mW), DRC, LVS and routing
+pass. Against R10 the design is worse in setup (-0.730 against -0.500 ns)
+and now misses hold, and better in antennas (71 against 87). The hold
+misses are scan-data inputs fed from a neighbouring word of the search,
+whose clock gate is another; the global-route stage had left them at
+-0.031 ns, and nothing repairs hold after it. R10 stays the best signed-off
+base.
+
+.. image:: img/numbat_tm_route_r12.png
+
+The picture (``make route-image``) shows the logic in one cluster under
+columns 2 to 4, as in R10.
 
 4. Repair stage trial on R12n (r12e, stopped)
 =============================================
@@ -134,4 +161,5 @@ extraction; the open question is the routing of the changed nets.
 ==========
 
 R12n and the repair trial were not signed off: R12n's figures are from the
-flow's extraction with the sign-off rules.
+flow's extraction with the sign-off rules. The stepping ECO was not run on
+R12.

@@ -89,19 +89,19 @@ numbat_tm-base,bench_overload_copies_per_kcycle,1000.9
 numbat_tm-base,bench_pool_full_copies_per_kcycle,1000
 numbat_tm-base,bench_quantum100_dequeues_per_kcycle,500
 numbat_tm-base,bench_unicast_latency_cycles,9
-numbat_tm-base,cell_area_um2,537988
+numbat_tm-base,cell_area_um2,549306
 numbat_tm-base,core_area_um2,6.84593e+06
 numbat_tm-base,die_area_um2,6.9648e+06
-numbat_tm-base,excepted_endpoints,112
+numbat_tm-base,excepted_endpoints,146
 numbat_tm-base,exceptions,16
-numbat_tm-base,hold_slack_ns,0.013815
+numbat_tm-base,hold_slack_ns,-0.050267
 numbat_tm-base,max_delays_ns,12.66
 numbat_tm-base,period_ns,12.66
-numbat_tm-base,power_mw,190.297
-numbat_tm-base,setup_slack_ns,-0.500394
-numbat_tm-base,synth_cells,48593
-numbat_tm-base,timed_endpoints,30911
-numbat_tm-base,wire_length_um,5.04746e+06
+numbat_tm-base,power_mw,191.555
+numbat_tm-base,setup_slack_ns,-0.729717
+numbat_tm-base,synth_cells,49422
+numbat_tm-base,timed_endpoints,30968
+numbat_tm-base,wire_length_um,5.20983e+06
 numbat_tm-r10n,bench_append_freed_tail_collisions,2
 numbat_tm-r10n,bench_backlog1_dequeues_per_kcycle,499.5
 numbat_tm-r10n,bench_backlog1_length63_dequeues_per_kcycle,500

@@ -8,9 +8,9 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R10](runs/img/numbat_tm_route_r10.png)
+![Routed design, run R12](runs/img/numbat_tm_route_r12.png)
 
-The picture shows met1 to met3 of run R10's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R12's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them.
 
@@ -47,7 +47,11 @@ with 318 nets over the antenna ratio before its diode round. A repair on
 that extraction estimated +0.074 ns and met hold with 236 cells added or
 resized, but the detailed route of its 622 changed nets did not converge
 (10,693 violations when stopped), so the repair stage (`make route-repair`)
-stays out of the default chain. R12 has not been signed off.
+stays out of the default chain. R12 itself, after one diode round, was signed
+off with `--record`: SIGNOFF OPEN, setup -0.730 ns (104 endpoints), hold
+-0.050 ns at tt and -0.045 ns at ff on scan-data inputs in the search, 4 pins
+over the transition limit by up to 3 ps, and 71 antenna nets. Everything else
+passes, as on R10. R10 stays the best signed-off base.
 
 The industrial stepping has no routed database on a current base. The table
 gives the specification's targets against the latest measured results and
@@ -60,20 +64,20 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -0.500 ns (38 endpoints, -5.2 ns in all); -0.423 ns before the diode round | R10, R10n |
+| Setup at ss 1.60 V 100 C, func | met | -0.730 ns (104 endpoints, -15.4 ns in all) on the current RTL; best -0.500 ns (38 endpoints) on the RTL before the head write buffer fixes | R12, R10 |
 | Setup at tt and ff, func; setup in shift | met | met | R10 |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.014 ns) | R10 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 2 pins over transition (1.517 ns against 1.491 ns), 1 over capacitance (27.47 fF against 26.56 fF) | R10 |
+| Hold at ss, tt and ff, both modes | met | -0.050 ns at tt and -0.045 ns at ff in both modes (8 endpoints); met at every corner on R10 (worst +0.014 ns) | R12, R10 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | 4 pins over transition (worst 1.503 ns), none over capacitance | R12 |
 | Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.94 ns mean, 0.88 ns skew | R9n |
 | Port skew at the port registers | 0.5 ns | 0.314 ns at ss | R9n |
 | Clock transition | 150 ps at tt | 122 ps | R9n |
-| Utilization of the synthesized netlist | 45% | 45.4% (49,391 cells) | synthesis, commit 981d6dc |
+| Utilization of the synthesized netlist | 45% | 45.4% (49,422 cells) | synthesis, commit 22c9fe9 (R12) |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
 | Standard cells | about 36,000 planned | 49,391 after synthesis, 62,793 placed with buffers, taps and diodes | commit 981d6dc, R9n |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% on VDD (12.6 mV), 0.67% on VSS | R9n |
-| Power on the workload | reported | 190.3 mW (estimate) | R10 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R10 |
-| Antennas | clean | 87 nets after one diode round on the routed design, 269 before it | R10, R10n, listed |
+| Power on the workload | reported | 191.6 mW (estimate) | R12 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R12 |
+| Antennas | clean | 71 nets after one diode round on the routed design, 318 before it | R12, R12n, listed |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | R9n, R9 |
 | Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R9n, R9 |
@@ -115,8 +119,8 @@ netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 of every chain of the stitched netlist with its rejection of a broken chain
 (`make scan-shift scan-shift-case`), and the directed bench runs beyond the
 sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 24 minutes (9 steps passed) on a
-clean clone of commit c7ef6e0 on 15 cores, beside an 8-thread detailed route.
+before the head write buffer fixes. It took 21 minutes (9 steps passed) on a
+clean clone of commit 7681ac0 on 15 cores, beside a detailed route.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
