@@ -1008,13 +1008,16 @@ Column North row                South row                Logic in the center ban
 ====== ======================== ======================== ==============================
 
 The table gives the order of the units along the data flow. The placer
-puts the logic of columns 2 to 4 in one cluster of about 1.9 x 0.9 mm under
-those columns, which keeps the search and the visit together, and the
-ingress and egress at the west and east ends of it (runs R3 and P6). The
-west and east port paths cross the rest of the center band within their
-budgets of section 12. Placement regions that held the units to their
-columns made the placer diverge, and a lower density spread the logic along
-the band for 16% more wire and no clear gain (runs P7 and G5).
+puts the logic of columns 2 to 4 in one cluster under those columns, which
+keeps the search and the visit together, and the ingress and egress at the
+west and east ends of it (runs R3 and P6). At a placement density of 0.35
+the cluster fills the center band's full height and spans about 1.9 mm
+(run R13); at 0.45 it was about 1.5 x 0.8 mm, and the detailed router took
+39 iterations to clear it, against 11 at 0.35. At 0.30 placement lost about
+1 ns of setup (runs P9 and P10). The west and east port paths cross the rest
+of the center band within their budgets of section 12. Placement regions
+that held the units to their columns made the placer diverge (runs P7 and
+G5).
 
 The visit sits between the link banks, the head table and the DRR table that
 its loop runs through. The macros are placed by a script that finds them by

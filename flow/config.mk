@@ -100,8 +100,10 @@ export SCAN_COLUMN_WIDTH  = 40
 # ------------------------------------------------------------------------------
 # At 0.72 the search and visit cluster overflowed global routing in 4,966
 # gcells after the tree (run B1). At 0.45 setup held at placement and the
-# overflow fell to 20 gcells (run P5).
-export PLACE_DENSITY      ?= 0.45
+# overflow fell to 20 gcells (run P5). At 0.35 the cluster spreads under
+# columns 2 to 4 over the band's full height, and leaves room for the global
+# router's layer reserves below (run R13).
+export PLACE_DENSITY      ?= 0.35
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_PAD            = 1
 export SLEW_MARGIN        = 10
@@ -109,6 +111,17 @@ export CAP_MARGIN         = 10
 export MAX_UTILIZATION    = 60
 export SETUP_SLACK_MARGIN = 0.05
 export REPAIR_PASSES      = 10000
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Share of each layer's tracks, met1 to met4, that the global router leaves
+# to the detailed router (see flow/scripts/global_route.tcl). With 0.30 and
+# 0.25 on met1 and met2, the global-route estimate read -0.838 ns and the
+# extraction of the detailed route -0.801 ns, and the detailed router took 11
+# iterations and 27 minutes; with 0.20 on both, -0.419 against -0.835 ns
+# (run R13).
+export GRT_LAYER_ADJUST   ?= 0.30 0.25 0.10 0.10
 
 export THREADS            ?= 8
 

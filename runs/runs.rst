@@ -396,3 +396,53 @@ deciding runs follow the table.
      - not finished
      - 49%
      - ``route_r12.rst``
+   * - P9
+     - RTL of commit 22c9fe9, density 0.30, routability-driven
+     - detailed placement, stopped
+     - -1.412
+     - -1,512
+     - 0.150
+     - not run
+     - not run
+     - 49%
+     - ``route_r13.rst``
+   * - P10
+     - RTL of commit 22c9fe9, density 0.30
+     - detailed placement, stopped in the tree
+     - -1.037
+     - -465
+     - 0.151
+     - not run
+     - not run
+     - 49%
+     - ``route_r13.rst``
+   * - R13a
+     - RTL of commit 22c9fe9, density 0.35, global-route adjustments 0.20 0.20 0.10 0.10
+     - detailed route and diode round, extracted after the detailed route (not signed off)
+     - -0.835
+     - -44.2
+     - 0.044
+     - 0; incremental routes clear
+     - 0
+     - 49%
+     - ``route_r13.rst``
+   * - R13
+     - RTL of commit 22c9fe9, density 0.35, global-route adjustments 0.30 0.25 0.10 0.10, hold repaired last at global route
+     - sign-off (flow variant d35a)
+     - -0.656
+     - -31.8
+     - 0.034 (0.012 in shift)
+     - 0; incremental routes clear
+     - 0
+     - 49%
+     - ``route_r13.rst``
+   * - R13r
+     - R13 with the repair stage on its extraction
+     - detailed route of the changed nets stuck at 1,539 violations
+     - -0.269 (estimate)
+     - -3.9
+     - 0.033
+     - incremental route clear (no GRT-0115)
+     - not finished
+     - 49%
+     - ``route_r13.rst``

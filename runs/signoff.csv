@@ -102,6 +102,109 @@ numbat_tm-base,setup_slack_ns,-0.729717
 numbat_tm-base,synth_cells,49422
 numbat_tm-base,timed_endpoints,30968
 numbat_tm-base,wire_length_um,5.20983e+06
+numbat_tm-d35a,bench_append_freed_tail_collisions,2
+numbat_tm-d35a,bench_backlog1_dequeues_per_kcycle,499.5
+numbat_tm-d35a,bench_backlog1_length63_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog1_quantum1518_dequeues_per_kcycle,499.5
+numbat_tm-d35a,bench_backlog1_quantum1518_length63_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog2_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog2_quantum100_100_length60_60_dequeues_per_kcycle,454.5
+numbat_tm-d35a,bench_backlog2_quantum100_350_length60_90_dequeues_per_kcycle,471.5
+numbat_tm-d35a,bench_backlog2_quantum100_64_length60_64_dequeues_per_kcycle,421
+numbat_tm-d35a,bench_backlog2_quantum1518_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog3_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog3_quantum1518_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog4_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog4_quantum1518_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog64_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_backlog64_quantum1518_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_copies_per_kcycle,1000
+numbat_tm-d35a,bench_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_drained_pool_copies_per_kcycle,1000
+numbat_tm-d35a,bench_drr_writeback_fixup_cases,4
+numbat_tm-d35a,bench_long_visit_sweep_longest_cycles,3720
+numbat_tm-d35a,bench_long_visit_sweep_longest_ticks,1177
+numbat_tm-d35a,bench_long_visit_sweeps,18
+numbat_tm-d35a,bench_long_visit_sweeps_without_credit,5
+numbat_tm-d35a,bench_multicast_appended_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_appended_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_appended_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_appended_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_appended_copy4_latency_cycles,16
+numbat_tm-d35a,bench_multicast_appended_copy5_latency_cycles,18
+numbat_tm-d35a,bench_multicast_appended_copy6_latency_cycles,19
+numbat_tm-d35a,bench_multicast_appended_copy7_latency_cycles,20
+numbat_tm-d35a,bench_multicast_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_copy4_latency_cycles,15
+numbat_tm-d35a,bench_multicast_copy5_latency_cycles,16
+numbat_tm-d35a,bench_multicast_copy6_latency_cycles,17
+numbat_tm-d35a,bench_multicast_copy7_latency_cycles,18
+numbat_tm-d35a,bench_multicast_dropped_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_dropped_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_dropped_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_dropped_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_dropped_copy4_latency_cycles,15
+numbat_tm-d35a,bench_multicast_dropped_copy5_latency_cycles,16
+numbat_tm-d35a,bench_multicast_dropped_copy6_latency_cycles,17
+numbat_tm-d35a,bench_multicast_dropped_copy7_latency_cycles,18
+numbat_tm-d35a,bench_multicast_group16_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_group16_copy10_latency_cycles,22
+numbat_tm-d35a,bench_multicast_group16_copy11_latency_cycles,23
+numbat_tm-d35a,bench_multicast_group16_copy12_latency_cycles,24
+numbat_tm-d35a,bench_multicast_group16_copy13_latency_cycles,25
+numbat_tm-d35a,bench_multicast_group16_copy14_latency_cycles,28
+numbat_tm-d35a,bench_multicast_group16_copy15_latency_cycles,26
+numbat_tm-d35a,bench_multicast_group16_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_group16_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_group16_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_group16_copy4_latency_cycles,15
+numbat_tm-d35a,bench_multicast_group16_copy5_latency_cycles,16
+numbat_tm-d35a,bench_multicast_group16_copy6_latency_cycles,17
+numbat_tm-d35a,bench_multicast_group16_copy7_latency_cycles,18
+numbat_tm-d35a,bench_multicast_group16_copy8_latency_cycles,19
+numbat_tm-d35a,bench_multicast_group16_copy9_latency_cycles,21
+numbat_tm-d35a,bench_multicast_idle_copies_per_kcycle,1000
+numbat_tm-d35a,bench_multicast_ineligible_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_ineligible_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_ineligible_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_ineligible_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_ineligible_copy4_latency_cycles,15
+numbat_tm-d35a,bench_multicast_ineligible_copy5_latency_cycles,16
+numbat_tm-d35a,bench_multicast_ineligible_copy6_latency_cycles,17
+numbat_tm-d35a,bench_multicast_ineligible_copy7_latency_cycles,18
+numbat_tm-d35a,bench_multicast_repeated_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_repeated_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_repeated_copy3_latency_cycles,14
+numbat_tm-d35a,bench_multicast_repeated_copy4_latency_cycles,16
+numbat_tm-d35a,bench_multicast_repeated_copy6_latency_cycles,17
+numbat_tm-d35a,bench_multicast_repeated_copy7_latency_cycles,18
+numbat_tm-d35a,bench_multicast_short_quantum_copy0_latency_cycles,10
+numbat_tm-d35a,bench_multicast_short_quantum_copy1_latency_cycles,12
+numbat_tm-d35a,bench_multicast_short_quantum_copy2_latency_cycles,13
+numbat_tm-d35a,bench_multicast_short_quantum_copy4_latency_cycles,16
+numbat_tm-d35a,bench_multicast_short_quantum_copy5_latency_cycles,18
+numbat_tm-d35a,bench_multicast_short_quantum_copy6_latency_cycles,19
+numbat_tm-d35a,bench_multicast_short_quantum_copy7_latency_cycles,20
+numbat_tm-d35a,bench_overload_copies_per_kcycle,1000.9
+numbat_tm-d35a,bench_pool_full_copies_per_kcycle,1000
+numbat_tm-d35a,bench_quantum100_dequeues_per_kcycle,500
+numbat_tm-d35a,bench_unicast_latency_cycles,9
+numbat_tm-d35a,cell_area_um2,563286
+numbat_tm-d35a,core_area_um2,6.84593e+06
+numbat_tm-d35a,die_area_um2,6.9648e+06
+numbat_tm-d35a,excepted_endpoints,144
+numbat_tm-d35a,exceptions,16
+numbat_tm-d35a,hold_slack_ns,0.012419
+numbat_tm-d35a,max_delays_ns,12.66
+numbat_tm-d35a,period_ns,12.66
+numbat_tm-d35a,power_mw,193.586
+numbat_tm-d35a,setup_slack_ns,-0.656259
+numbat_tm-d35a,synth_cells,49422
+numbat_tm-d35a,timed_endpoints,30967
+numbat_tm-d35a,wire_length_um,5.63668e+06
 numbat_tm-r10n,bench_append_freed_tail_collisions,2
 numbat_tm-r10n,bench_backlog1_dequeues_per_kcycle,499.5
 numbat_tm-r10n,bench_backlog1_length63_dequeues_per_kcycle,500

@@ -82,11 +82,13 @@ file mkdir $reports
 # and the router took 74 nets on detours of over 1 mm to remove the overflow
 # (setup -7.5 ns before repair). At 0.2 on both, 3 nets were left with such
 # detours and setup read -1.2 ns (runs G1 and G4). Only the router reads
-# these; placement is done.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# these; placement is done. The values are GRT_LAYER_ADJUST, met1 to met4.
+# With the cluster spread at a placement density of 0.35, 0.30 and 0.25 on
+# met1 and met2 routed without overflow, and the detailed router then kept
+# close to the global routes (run R13).
+foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -213,6 +215,18 @@ hold_clock_cells LOCKED
 detailed_placement
 hold_clock_cells PLACED
 puts "Incremental route after antennas: [route_incremental]"
+
+# The antenna repair, the electrical repair after it and their legalization
+# took the hold repair's +0.050 ns at ff to -0.031 ns in run R12, on
+# scan-data inputs fed from a neighbouring register, and sign-off then
+# missed hold by 0.050 ns. Hold is therefore repaired once more, last.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+hold_clock_cells LOCKED
+detailed_placement
+hold_clock_cells PLACED
+puts "Incremental route after the last hold repair: [route_incremental]"
 
 # ------------------------------------------------------------------------------
 # Clock routes

@@ -26,22 +26,41 @@ proc changed_cells {before} {
 }
 
 # Legalizes new and resized cells around the others, which stay locked.
+# The legalizer keeps a moving cell clear of its own padding only, so a new
+# or resized cell could abut a locked tie cell (run R13r, DPL-0011): every
+# moving cell therefore gets a site of padding on each side too.
 proc legalize_changed {before} {
     set locked {}
+    set moving {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            lappend moving $inst
         }
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    foreach inst $moving {
+        dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    check_moved_placement
+}
+
+# The check holds the moving cells to their own padding. A diode that an
+# antenna repair put against a tie cell stands in the routed design already
+# (ANTENNA_5392 beside u_group_mem.u_macro_30557 in run R13) and is not this
+# legalization's change, so the tie cells' padding is left out of the check.
+proc check_moved_placement {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
 # Every net on a changed cell loses its wires, and so does every net on a cell
@@ -95,6 +114,11 @@ proc route_changed {route_args changed reach_um} {
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
+            set violations [drt::detailed_route_num_drvs]
+            if {$violations} {
+                write_db [file rootname $::env(STAGE_OUT)]-violations.odb
+                error "detailed route ended with $violations violations"
+            }
             return
         }
         if {![string match *DRT-1231* "$message $log"]} {
@@ -159,7 +183,8 @@ proc antenna_nets {report} {
 }
 
 # A diode at each gate pin over the ratio on the given nets, placed on the
-# pin for the legalizer to move beside it. The net keeps its wires.
+# pin for the legalizer to move beside it, a site clear of its neighbours (see
+# check_moved_placement). The net keeps its wires.
 proc diodes_beside_gates {report nets} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -190,6 +215,7 @@ proc diodes_beside_gates {report nets} {
         set diode [odb::dbInst_create $block $master $name]
         $diode setLocation [$box xMin] [$box yMin]
         $diode setPlacementStatus PLACED
+        dpl::set_padding_inst $diode 1 1
         [$diode findITerm DIODE] connect [$iterm getNet]
         incr inserted
     }

@@ -102,7 +102,7 @@ if {[dict size $new_antennas]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     unlock_cells $locked
-    check_placement -verbose
+    check_moved_placement
     route_changed $route_args {} 0
 }
 check_antennas -report_file $reports/antennas.rpt

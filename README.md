@@ -8,11 +8,12 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R12](runs/img/numbat_tm_route_r12.png)
+![Routed design, run R13](runs/img/numbat_tm_route_r13.png)
 
-The picture shows met1 to met3 of run R12's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R13's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
-center band between them.
+center band between them, spread under columns 2 to 4 over the band's full
+height.
 
 ## Status
 
@@ -39,19 +40,27 @@ by the router's own warning. Two functional faults in the enqueue's head
 write buffer, found by a randomized bench, are fixed and have directed runs
 (DR-62 to DR-64).
 
-Run R12 (`runs/route_r12.rst`) takes the current RTL from synthesis through
-the committed flow. Its global route ended at -0.177 ns with clear
-incremental routes, and its detailed route reads -0.960 ns at the slow
-corner on the extraction (R10n: -0.423 ns) and -0.037 ns of hold at ff,
-with 318 nets over the antenna ratio before its diode round. A repair on
-that extraction estimated +0.074 ns and met hold with 236 cells added or
-resized, but the detailed route of its 622 changed nets did not converge
-(10,693 violations when stopped), so the repair stage (`make route-repair`)
-stays out of the default chain. R12 itself, after one diode round, was signed
-off with `--record`: SIGNOFF OPEN, setup -0.730 ns (104 endpoints), hold
--0.050 ns at tt and -0.045 ns at ff on scan-data inputs in the search, 4 pins
-over the transition limit by up to 3 ps, and 71 antenna nets. Everything else
-passes, as on R10. R10 stays the best signed-off base.
+Run R12 (`runs/route_r12.rst`) took the current RTL through the flow as it
+then stood: setup -0.730 ns (104 endpoints), hold -0.050 ns at tt on
+scan-data inputs in the search, 4 transition pins and 71 antenna nets, with a
+detailed route of 1 hour 49 minutes and a diode round of 2 hours.
+
+Run R13 (`runs/route_r13.rst`) lowers the placement density from 0.45 to 0.35,
+gives the global router larger reserves on met1 and met2 (0.30 and 0.25, so
+that its estimate reads what the extraction finds: -0.838 against -0.801 ns),
+and repairs hold once more at the end of the global-route stage. The
+detailed route converged in 11 iterations and 27 minutes, and the whole
+routing stage took 45 minutes against 3 hours 53 on R12. Signed off with
+`--record`: SIGNOFF FAIL. Setup misses by 0.656 ns at ss (164 endpoints,
+-31.8 ns in all), hold is met at every corner in both modes, 21 pins are
+over the transition limit (scan-enable nets, up to 1.559 ns) and 1 over
+capacitance, 43 nets break the antenna rule, and 37 register clock pins
+behind four clock gates of the head write buffer are over the 150 ps clock
+transition at tt (164 ps), which R12 met. Everything else passes. The repair
+on R13's extraction estimated -0.269 ns, but its reroute stuck at 1,539
+violations (R13r), so the repair stage stays out of the default chain. No
+run is signed off; R13 is the best on setup, hold and antennas for the
+current RTL, R10 the best on setup overall (-0.500 ns, older RTL).
 
 The industrial stepping has no routed database on a current base. The table
 gives the specification's targets against the latest measured results and
@@ -64,35 +73,35 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -0.730 ns (104 endpoints, -15.4 ns in all) on the current RTL; best -0.500 ns (38 endpoints) on the RTL before the head write buffer fixes | R12, R10 |
-| Setup at tt and ff, func; setup in shift | met | met | R10 |
-| Hold at ss, tt and ff, both modes | met | -0.050 ns at tt and -0.045 ns at ff in both modes (8 endpoints); met at every corner on R10 (worst +0.014 ns) | R12, R10 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 4 pins over transition (worst 1.503 ns), none over capacitance | R12 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.94 ns mean, 0.88 ns skew | R9n |
-| Port skew at the port registers | 0.5 ns | 0.314 ns at ss | R9n |
-| Clock transition | 150 ps at tt | 122 ps | R9n |
+| Setup at ss 1.60 V 100 C, func | met | -0.656 ns (164 endpoints, -31.8 ns in all) on the current RTL; -0.730 ns on R12; best -0.500 ns (38 endpoints) on the RTL before the head write buffer fixes | R13, R12, R10 |
+| Setup at tt and ff, func; setup in shift | met | met (+3.133 ns at tt, +4.003 ns at ff, +8.250 ns in shift) | R13 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.012 ns, shift at ff); R12 missed by 0.050 ns | R13, R12 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | 21 pins over transition (worst 1.559 ns, scan-enable pins), 1 over capacitance (55.09 against 54.94 fF); R12: 4 and none | R13, R12 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.96 ns mean, 1.02 ns skew | R13 |
+| Port skew at the port registers | 0.5 ns | 0.282 ns at ss | R13 |
+| Clock transition | 150 ps at tt | 164 ps on 37 register clock pins behind four clock gates (R12 met it) | R13 |
 | Utilization of the synthesized netlist | 45% | 45.4% (49,422 cells) | synthesis, commit 22c9fe9 (R12) |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 49,391 after synthesis, 62,793 placed with buffers, taps and diodes | commit 981d6dc, R9n |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% on VDD (12.6 mV), 0.67% on VSS | R9n |
-| Power on the workload | reported | 191.6 mW (estimate) | R12 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R12 |
-| Antennas | clean | 71 nets after one diode round on the routed design, 318 before it | R12, R12n, listed |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | R9n, R9 |
+| Standard cells | about 36,000 planned | 49,422 after synthesis, 66,875 placed with buffers, taps, decap and diodes | commit 22c9fe9, R13 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R13 |
+| Power on the workload | reported | 193.6 mW (estimate) | R13 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R13 |
+| Antennas | clean | 43 nets after one diode round on the routed design, 267 before it (R12: 71) | R13, listed |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R13 |
 | Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R9n, R9 |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R13 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | first round on R5 only: 763 cells changed (1.29%), no endpoint worse, hold +0.042 ns at ff, 50 pins still over a limit; not routed to the end | IT2, listed misses of IT1 stand |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-setup after routing, where the detailed router takes single nets in the
-search and around the SRAM pins well away from their global routes and the
-repair on the extraction cannot yet be routed; the antenna ratio, whose diode
-round on the routed design takes hours; the multicast and requeue cases
-DR-45 to DR-47; the refill stall DR-48; and the stepping ECO on a base that
-meets its targets.
+setup after routing, where the global-route repair cannot reach the enqueue
+paths into the free list, search and visit and the repair on the extraction
+cannot yet be routed; the clock transition behind the head write buffer's
+clock gates; 21 transition pins and 43 antenna nets; the multicast and
+requeue cases DR-45 to DR-47; the refill stall DR-48; and the stepping ECO
+on a base that meets its targets.
 
 ## Documents
 
