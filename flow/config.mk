@@ -113,6 +113,14 @@ export SETUP_SLACK_MARGIN = 0.05
 export REPAIR_PASSES      = 10000
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Register clock leaves over this transition at ss (ns) are regrouped by place
+# (see flow/scripts/cts.tcl). Off by default: run R14 with 0.20 stopped in the
+# global-route stage on a gated clock net routed on met1 and met2.
+export CTS_LEAF_SLEW_LIMIT ?=
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # Share of each layer's tracks, met1 to met4, that the global router leaves

@@ -223,8 +223,7 @@ entry clock gates (``u_enqueue.g_buffer[0,2,3,6].entry_gated_clk``), 8 to
 hangs straight off the trunk, and with the spread placement its leaf nets
 span up to 0.64 x 1.77 mm and bring up to 0.71 ns of transition to the
 gates' clock pins at tt (a probe on the sign-off extraction, not a sign-off
-figure). The next run splits the gate tree's leaves by place, like the
-register tree's, before the clock gates.
+figure). Run R14 (section 6) tried to regroup such leaves at the tree.
 
 5. Repair stage on R13 (R13r, stopped)
 ======================================
@@ -256,7 +255,35 @@ counted as untouched in this comparison). The router thus
 leaves unchanged nets where they are and cannot clear its own new nets
 around them; why it does not rip those nets up is open.
 
-6. Not run
+6. Run R14: long clock leaves regrouped (stopped)
+=================================================
+
+R14 repeated R13 from the clock tree with a new step in
+``flow/scripts/cts.tcl``: every register clock leaf whose registers see more
+than 0.20 ns at ss on the tree's placement estimate has its registers
+grouped by place, six at most within 60 um, each group behind a clkbuf_8 of
+its own. On R13's tree the four leaves that later failed at tt read 0.232 to
+0.268 ns at ss at this point, and every leaf under 0.232 ns stayed within
+150 ps at tt after routing, so 0.20 ns leaves a margin. A first form,
+which halved each such leaf along its longer side, left the halves as
+spread (up to 0.286 ns), since the registers of one entry lie up to 400 um
+apart. With the grouping, 13 leaves got 76 buffers, the worst register
+clock pin read 0.196 ns at ss, and setup after the tree's repair stayed at
+-0.234 / -7.9 ns with hold at +0.043 ns, as on R13.
+
+The global-route stage then ended its routes clear, repaired hold last, and
+stopped on its own check of clock nets on the signal layers::
+
+    Error: global_route.tcl, 243 1 clock nets run on met1 and met2:
+      u_search.g_word\[5\].held_gated_clk (69 um)
+
+That net is the output of one of the search's clock gates, which R13 routed
+on met3 and met4; 69 um is two gcells over the check's allowance for a
+two-pin net. The stage saves nothing when it stops there, so the route was
+not looked at. The step is therefore off by default (``CTS_LEAF_SLEW_LIMIT``
+unset), and the committed tree is R13's.
+
+7. Not run
 ==========
 
 P9 and P10 were stopped before global route. R13a was not signed off. The

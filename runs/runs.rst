@@ -446,3 +446,13 @@ deciding runs follow the table.
      - not finished
      - 49%
      - ``route_r13.rst``
+   * - R14
+     - R13 from the clock tree, long register clock leaves regrouped (CTS_LEAF_SLEW_LIMIT = 0.20)
+     - global-route stage, stopped on a gated clock net with 69 um on met1 and met2
+     - -0.234 (tree)
+     - -7.9 (tree)
+     - 0.043 (tree)
+     - 0; incremental routes clear
+     - not run
+     - 49%
+     - ``route_r13.rst``

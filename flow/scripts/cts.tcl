@@ -221,6 +221,78 @@ foreach pin [all_registers -clock_pins] {
 puts "Leaf buffers for lone registers: $lone"
 
 # ------------------------------------------------------------------------------
+# Long leaves
+# ------------------------------------------------------------------------------
+# Sign-off holds register clock pins to 150 ps at tt. With the placement
+# spread at a density of 0.35 (run R13), the leaves behind four entry clock
+# gates of the head write buffer drove 12 registers scattered over about
+# 400 um: 0.23 to 0.27 ns at ss at this point, 153 to 164 ps at tt after
+# routing, while every leaf at or under 0.23 ns here stayed within 150 ps.
+# Halving such a leaf along its longer side left each half as spread (0.29 ns
+# at ss). The registers of each leaf over 0.20 ns at ss are therefore grouped
+# by place instead: from the westmost register left, every register within
+# 60 um of it, six at most, goes behind a buffer of its own at their center.
+# In run R14 (a limit of 0.20 ns) this took the worst register clock pin at
+# ss here from 0.268 to 0.196 ns, but the global-route stage then stopped on
+# a gated clock net with 69 um on met1 and met2, so the step runs only when
+# CTS_LEAF_SLEW_LIMIT (ns at ss) is set, and is off by default.
+set leaf_slew_limit ""
+if {[info exists ::env(CTS_LEAF_SLEW_LIMIT)]} {
+    set leaf_slew_limit $::env(CTS_LEAF_SLEW_LIMIT)
+}
+set leaf_reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set long_leaves [dict create]
+set leaf_pins {}
+if {$leaf_slew_limit ne ""} {
+    estimate_parasitics -placement
+    set leaf_pins [all_registers -clock_pins]
+}
+foreach pin $leaf_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
+    dict set long_leaves [[$iterm getNet] getName] [$iterm getNet]
+}
+set groups 0
+dict for {name net} $long_leaves {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] first x0 y0
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            set distance [expr {abs([lindex $sink 1] - $x0) + abs([lindex $sink 2] - $y0)}]
+            if {[llength $group] < 6 && $distance <= $leaf_reach} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        set sinks $rest
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach sink $group {
+            lappend pins [get_pins [lindex $sink 0]]
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        set leaf [insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+            -location [list [microns [expr {$x / [llength $group]}]] [microns [expr {$y / [llength $group]}]]] \
+            -buffer_name clkbuf_group -net_name clknet_group]
+        [sta::sta_to_db_net [output_net $leaf]] setSigType CLOCK
+        incr groups
+    }
+}
+puts "Long leaves: [dict size $long_leaves], their registers put behind $groups buffers"
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer halfway from its leaf, since a single
