@@ -116,8 +116,8 @@ export REPAIR_PASSES      = 10000
 # Clock tree
 # ------------------------------------------------------------------------------
 # Register clock leaves over this transition at ss (ns) are regrouped by place
-# (see flow/scripts/cts.tcl). Off by default: run R14 with 0.20 stopped in the
-# global-route stage on a gated clock net routed on met1 and met2.
+# (see flow/scripts/cts.tcl). Off by default until a routed and signed-off
+# run with it (R14 used 0.20) shows the clock transition met.
 export CTS_LEAF_SLEW_LIMIT ?=
 
 # ------------------------------------------------------------------------------

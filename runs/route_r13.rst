@@ -205,7 +205,10 @@ mW; 66,875 placed cells, 49.4% utilization; 5.64 m of wire; DRC 0, LVS
 clean with the SRAMs as black boxes, router 0. Bench, coverage, mutants,
 gate-level simulation, equivalence, crossings, routing and the rest pass.
 The transition misses are scan-enable pins of the head write buffer's
-registers, on nets that the spread placement lengthened.
+registers, on nets that the spread placement lengthened. A probe on the
+global-route database found the worst of them, a buf_16 (``max_cap3597``)
+driving 40 scan-enable pins, already at 1.408 ns at ss with the router's
+parasitics, over the 1.2 ns that the stage's electrical repair aims at.
 
 .. image:: img/numbat_tm_route_r13.png
 
@@ -255,8 +258,8 @@ counted as untouched in this comparison). The router thus
 leaves unchanged nets where they are and cannot clear its own new nets
 around them; why it does not rip those nets up is open.
 
-6. Run R14: long clock leaves regrouped (stopped)
-=================================================
+6. Run R14: long clock leaves regrouped
+==========================================
 
 R14 repeated R13 from the clock tree with a new step in
 ``flow/scripts/cts.tcl``: every register clock leaf whose registers see more
@@ -277,11 +280,45 @@ stopped on its own check of clock nets on the signal layers::
     Error: global_route.tcl, 243 1 clock nets run on met1 and met2:
       u_search.g_word\[5\].held_gated_clk (69 um)
 
-That net is the output of one of the search's clock gates, which R13 routed
-on met3 and met4; 69 um is two gcells over the check's allowance for a
-two-pin net. The stage saves nothing when it stops there, so the route was
-not looked at. The step is therefore off by default (``CTS_LEAF_SLEW_LIMIT``
-unset), and the committed tree is R13's.
+That net is the output of one of the search's clock gates into the root
+buffer of its tree, 6 um long. A copy of the stage that reported the check
+instead of stopping saved the database, whose guides showed the cause: the
+two pins lie in neighbouring gcells, and the net's met1 and met2 guides in
+the four gcells around them summed to 69 um, over the check's allowance of
+55 um for a two-pin net. The check summed every met1 and met2 guide, so it
+was wrong for short nets. It now counts only guides outside the three by
+three gcells around each pin (the clock port's pin included). On the saved
+databases it finds no net on R13 and R14, and the same 16 nets as before on
+R11a, the run that it was written for (up to 1,773 um on the register
+tree's first net).
+
+R14's global-route stage, from that copy, whose database is the one the
+stage now saves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R13
+     - R14
+   * - First route: setup WNS / TNS
+     - -1.900 / -522.6 ns
+     - -1.895 / -564.0 ns
+   * - End of stage: setup WNS / TNS
+     - -0.838 / -42.3 ns
+     - -0.759 / -90.1 ns
+   * - End of stage: hold at ff
+     - +0.051 ns
+     - +0.050 ns
+   * - Antenna check, first / left
+     - 1,700 / 237
+     - 1,728 / 224
+
+Its detailed route was started on that database; its result is not part of
+this record. The step stays off by default (``CTS_LEAF_SLEW_LIMIT`` unset)
+until a routed and signed-off run shows the clock transition met, and the
+committed tree is R13's.
 
 7. Not run
 ==========

@@ -448,10 +448,10 @@ deciding runs follow the table.
      - ``route_r13.rst``
    * - R14
      - R13 from the clock tree, long register clock leaves regrouped (CTS_LEAF_SLEW_LIMIT = 0.20)
-     - global-route stage, stopped on a gated clock net with 69 um on met1 and met2
-     - -0.234 (tree)
-     - -7.9 (tree)
-     - 0.043 (tree)
+     - global route (the stage's check of clock nets on met1 and met2 corrected)
+     - -0.759
+     - -90.1
+     - 0.050
      - 0; incremental routes clear
      - not run
      - 49%

@@ -44,28 +44,53 @@ proc hold_clock_cells {status} {
 
 # A clock net whose sinks are all clock buffers routes on met3 and met4. Its
 # guides on met1 and met2 beyond a gcell at each pin are a clock route
-# through the signal layers.
+# through the signal layers. Each such guide that does not lie within the
+# three by three gcells around one of the net's pins counts with its length.
+# (Until run R14 the check summed every met1 and met2 guide against an
+# allowance per pin, and stopped the stage on a clock gate's 6 um output net
+# whose pin guides in four gcells summed to 69 um.)
 proc clock_nets_on_signal_layers {} {
     set block [ord::get_db_block]
     set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
     set bad {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set pins 0
         set trunk 1
+        set near {}
         foreach iterm [$net getITerms] {
-            incr pins
+            lassign [$iterm getAvgXY] found x y
+            set gx [expr {$x / $gcell}]
+            set gy [expr {$y / $gcell}]
+            lappend near [list [expr {($gx - 1) * $gcell}] [expr {($gy - 1) * $gcell}] \
+                               [expr {($gx + 2) * $gcell}] [expr {($gy + 2) * $gcell}]]
             if {[$iterm isOutputSignal]} continue
             if {![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
         }
         if {!$trunk} continue
+        foreach bterm [$net getBTerms] {
+            set pin [$bterm getBBox]
+            set gx [expr {([$pin xMin] + [$pin xMax]) / 2 / $gcell}]
+            set gy [expr {([$pin yMin] + [$pin yMax]) / 2 / $gcell}]
+            lappend near [list [expr {($gx - 1) * $gcell}] [expr {($gy - 1) * $gcell}] \
+                               [expr {($gx + 2) * $gcell}] [expr {($gy + 2) * $gcell}]]
+        }
         set low 0
         foreach guide [$net getGuides] {
             if {[[$guide getLayer] getName] ni {met1 met2}} continue
             set box [$guide getBox]
-            incr low [expr {max([$box dx], [$box dy])}]
+            set inside 0
+            foreach area $near {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                incr low [expr {max([$box dx], [$box dy])}]
+            }
         }
-        if {$low > (2 * $pins + 4) * $gcell} {
+        if {$low > 0} {
             lappend bad "[$net getName] ([format %.0f [expr {$low / 1000.0}]] um)"
         }
     }

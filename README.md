@@ -60,9 +60,11 @@ transition at tt (164 ps), which R12 met. Everything else passes. The repair
 on R13's extraction estimated -0.269 ns, but its reroute stuck at 1,539
 violations (R13r), so the repair stage stays out of the default chain. A
 regrouping of the long clock leaves at the tree (R14) brought the worst
-register clock pin at ss from 0.268 to 0.196 ns on the tree's estimate, but
-the global-route stage then stopped on a gated clock net routed on met1 and
-met2, so it is off by default (`CTS_LEAF_SLEW_LIMIT`). No
+register clock pin at ss from 0.268 to 0.196 ns on the tree's estimate, and
+its global route ended at -0.759 ns with hold met, once the stage's check of
+clock nets on met1 and met2 no longer counted a short net's pin guides. It
+is not yet routed and signed off, so it is off by default
+(`CTS_LEAF_SLEW_LIMIT`). No
 run is signed off; R13 is the best on setup, hold and antennas for the
 current RTL, R10 the best on setup overall (-0.500 ns, older RTL).
 
