@@ -1083,6 +1083,23 @@ from the visit's decision, the longest path into any macro. The skew between
 the two ports of that macro stays far below the cycle, so a write sampled at
 one edge is still seen by a read sampled at the next.
 
+A register leaf whose registers see more than 0.20 ns of transition at ss
+on the tree's placement estimate has its registers regrouped by place, six
+at most within 60 um, each group behind a clkbuf_8 of its own: with the
+spread placement, the leaves behind the head write buffer's entry gates
+drove 12 registers over about 400 um and reached 164 ps at tt after routing
+(run R13), against 131 ps at worst with the regrouping (run R14).
+
+After routing, the repair stage on the extraction clocks later the
+registers and SRAM ports that miss setup while their own launched paths
+and hold leave room: one to three clkbuf_1 in series beside the clock pin,
+about 0.30 ns each at ss and 0.12 ns at ff, with 0.1 ns kept on the
+launched paths and on hold at ss and ff, and each SRAM pin kept 0.1 ns
+inside the late end of the window of section 12. Clock gates and the port
+registers keep their clocks. Run R15 clocked 180 registers later in this way,
+most of them the access data registers of the enqueue and search and the
+free list's counts.
+
 A gated register sees the clock through its gate and the gate's tree, about
 three buffer stages at the slow corner. The gate tree is two levels
 shallower than the register tree and has no tap, so gated and free

@@ -7,14 +7,16 @@ ROUTE_DIR      = $(BUILD_DIR)/route
 FINAL_DIR      = $(BUILD_DIR)/final
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
-# The final database is the detailed route (5_2_route.odb), and for the
-# stepping its ECO. The repair on the routed extraction (5_3_repair.odb,
-# make route-repair) is selected with ROUTED_DB. It is not in the chain: in
-# run R12 the detailed route of its changed nets did not converge.
-ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
+# The final database is the second round of the repair on the routed
+# extraction (5_4_repair.odb, each round with useful skew, long nets split,
+# data path and hold repair, a detailed route of every signal net and one
+# diode round), and for the stepping its ECO. One round (run R15) left
+# setup at -0.298 ns on the extraction, since the estimate of the repaired
+# nets read about 0.2 ns optimistic. ROUTED_DB selects another database.
+ROUTED_DB      ?= $(ROUTE_DIR)/5_4_repair.odb
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route route-repair final gds route-image clock-report handoff
+.PHONY: cts grt route route-repair route-repair2 final gds route-image clock-report handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -30,6 +32,7 @@ $(CTS_DIR)/4_cts.odb: $(PLACE_DIR)/3_4_place.odb flow/scripts/cts.tcl flow/scrip
 grt: $(ROUTE_DIR)/5_1_grt.odb
 route: $(ROUTE_DIR)/5_2_route.odb
 route-repair: $(ROUTE_DIR)/5_3_repair.odb
+route-repair2: $(ROUTE_DIR)/5_4_repair.odb
 
 $(ROUTE_DIR)/5_1_grt.odb: $(CTS_DIR)/4_cts.odb flow/scripts/global_route.tcl
 	$(RUN_STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(LOG)/5_1_grt.log
@@ -45,13 +48,16 @@ else
 $(ROUTE_DIR)/5_2_route.odb: $(ROUTE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl flow/scripts/reroute.tcl
 	$(RUN_STAGE) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG)/5_2_route.log
 
-# Repair on the sign-off extraction of the routed design, which is made in a
-# session of its own
-$(ROUTE_DIR)/5_2_route_slow.spef: $(ROUTE_DIR)/5_2_route.odb flow/scripts/extract.tcl
-	$(RUN_STAGE) flow/scripts/extract.tcl 2>&1 | tee $(LOG)/5_2_extract.log
+# Repair on the sign-off extraction of a routed database, which is made in a
+# session of its own. Each round repairs the last one's routed result.
+$(ROUTE_DIR)/%_slow.spef: $(ROUTE_DIR)/%.odb flow/scripts/extract.tcl
+	$(RUN_STAGE) flow/scripts/extract.tcl 2>&1 | tee $(LOG)/$*_extract.log
 
 $(ROUTE_DIR)/5_3_repair.odb: $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route_slow.spef flow/scripts/route_repair.tcl flow/scripts/reroute.tcl
 	$(RUN_STAGE) flow/scripts/route_repair.tcl 2>&1 | tee $(LOG)/5_3_repair.log
+
+$(ROUTE_DIR)/5_4_repair.odb: $(ROUTE_DIR)/5_3_repair.odb $(ROUTE_DIR)/5_3_repair_slow.spef flow/scripts/route_repair.tcl flow/scripts/reroute.tcl
+	$(RUN_STAGE) flow/scripts/route_repair.tcl 2>&1 | tee $(LOG)/5_4_repair.log
 
 endif
 

@@ -315,10 +315,9 @@ stage now saves:
      - 1,700 / 237
      - 1,728 / 224
 
-Its detailed route was started on that database; its result is not part of
-this record. The step stays off by default (``CTS_LEAF_SLEW_LIMIT`` unset)
-until a routed and signed-off run shows the clock transition met, and the
-committed tree is R13's.
+Its detailed route and sign-off are recorded in ``route_r15.rst``: the
+clock transition was met (worst 131 ps at tt), and the step is now on by
+default (``CTS_LEAF_SLEW_LIMIT = 0.20``).
 
 7. Not run
 ==========

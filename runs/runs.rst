@@ -448,11 +448,41 @@ deciding runs follow the table.
      - ``route_r13.rst``
    * - R14
      - R13 from the clock tree, long register clock leaves regrouped (CTS_LEAF_SLEW_LIMIT = 0.20)
-     - global route (the stage's check of clock nets on met1 and met2 corrected)
-     - -0.759
-     - -90.1
-     - 0.050
+     - sign-off (flow variant d35c): clock transition met, 4 transition and 1 capacitance pins, 39 antenna nets
+     - -1.045
+     - -68.0
+     - 0.039 (0.015 in shift)
      - 0; incremental routes clear
-     - not run
+     - 0
      - 49%
-     - ``route_r13.rst``
+     - ``route_r13.rst``, ``route_r15.rst``
+   * - R13r2
+     - R13r's repair with every signal net routed again from the guides
+     - repair stage complete, extracted (not signed off)
+     - -0.550
+     - -16.7
+     - 0.030
+     - incremental route clear
+     - 0
+     - 50%
+     - ``route_r15.rst``
+   * - R15
+     - R14 with the repair stage: useful skew (180 registers), long nets split, data path and hold repair, full reroute, one diode round
+     - sign-off (flow variant d35e)
+     - -0.298
+     - -10.7
+     - 0.035 (0.008 in shift)
+     - incremental route clear
+     - 0
+     - 49%
+     - ``route_r15.rst``
+   * - R15b
+     - R15 with a second repair round (SRAM ports in the skew step)
+     - sign-off (flow variant d35f)
+     - -0.283
+     - -2.5
+     - 0.028 (0.004 in shift)
+     - incremental route clear
+     - 0
+     - 49%
+     - ``route_r15.rst``

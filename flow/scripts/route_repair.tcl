@@ -14,7 +14,7 @@ set ::scan_input_hold 1
 open_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
 
-set reports [file dirname [file dirname $::env(STAGE_OUT)]]/reports/repair
+set reports [file dirname [file dirname $::env(STAGE_OUT)]]/reports/[file rootname [file tail $::env(STAGE_OUT)]]
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
@@ -49,6 +49,155 @@ set rules [strip_rules]
 global_route -start_incremental
 set before [cell_state]
 
+# ------------------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------------------
+# Most registers that miss setup on run R13's extraction have time to spare
+# on the paths that they launch (u_enqueue.access_data 8.3 ns, the free
+# list's memory_count 2.2 ns) and over 0.3 ns of hold at ff. Such a
+# register gets a chain of one to three clkbuf_1 beside its clock pin, each
+# of which clocks it about 0.3 ns later at ss and 0.12 ns at ff, before the
+# data path repair. The chain covers the miss and 0.05 ns more, as far as the
+# paths that the register launches keep 0.1 ns over the delay at ss, and its
+# hold slack exceeds the delay by as much at ss and at ff. One buffer a
+# register (probe R13s, on R13's extraction) left the free list's
+# memory_count 0.23 ns short. Clock gates and port registers keep their
+# clocks. An SRAM port whose inputs miss setup is treated alike at its clock
+# pin (clk0 or clk1), with its reads as the launched paths, its inputs of
+# that port for hold, and its arrival kept 0.1 ns inside the late end of the
+# window around the register mean that the clock report checks (1.5 ns):
+# after run R15 the head table and link SRAMs' write inputs were most of
+# the misses, while their reads had 1 to 4 ns to spare.
+set skew_cell   sky130_fd_sc_hd__clkbuf_1
+set skew_slow   0.30
+set skew_fast   0.12
+set skew_margin 0.10
+set skew_most   3
+set sram_late   1.5
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# The endpoints are listed first: a later search frees the paths found.
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm ne "NULL"} { lappend endpoints $iterm [get_property $path slack] }
+}
+set skewed [dict create]
+set ports [get_ports {in_* out_* drop_*}]
+foreach {iterm slack} $endpoints {
+    set inst   [$iterm getInst]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        if {![regexp {^[a-z]+([01])} [[$iterm getMTerm] getName] match port]} continue
+        set clock_pin [get_pins $name/clk$port]
+        set inputs {}
+        foreach other [$inst getITerms] {
+            set mterm [[$other getMTerm] getName]
+            if {[$other isInputSignal] && [regexp "^(addr|din|csb|web|wmask)$port" $mterm]} {
+                lappend inputs [get_pins $name/$mterm]
+            }
+        }
+        set late_room [expr {$register_mean + $sram_late - [get_property $clock_pin arrival_max_rise]}]
+        set launch [get_pins $name/clk$port]
+        set capture $inputs
+    } else {
+        if {[string match *dlclkp* $master] || [$inst findITerm CLK] eq "NULL"} continue
+        if {[string match clknet_port* [[[$inst findITerm CLK] getNet] getName]]} continue
+        set clock_pin [get_pins $name/CLK]
+        set late_room 1e9
+        set launch  [get_cells $name]
+        set capture [get_cells $name]
+        if {[llength [find_timing_paths -path_delay max -from $ports -to $capture -group_path_count 1]] ||
+            [llength [find_timing_paths -path_delay max -from $launch -to $ports -group_path_count 1]]} continue
+    }
+    set key [get_full_name $clock_pin]
+    if {[dict exists $skewed $key]} continue
+    set stages [expr {int(ceil((0.05 - $slack) / $skew_slow))}]
+    foreach {limit step} [list [worst_slack -corner slow -path_delay max -from $launch] $skew_slow \
+                               [worst_slack -corner slow -path_delay min -to $capture] $skew_slow \
+                               [worst_slack -corner fast -path_delay min -to $capture] $skew_fast \
+                               $late_room $skew_slow] {
+        set stages [expr {min($stages, int(floor(($limit - $skew_margin) / $step)))}]
+    }
+    set stages [expr {min($stages, $skew_most)}]
+    if {$stages < 1} continue
+    dict set skewed $key [list $clock_pin $stages]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set skew_buffers 0
+dict for {key entry} $skewed {
+    lassign $entry pin stages
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $skew_cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkbuf_skew -net_name clknet_skew]
+        [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]] setSigType CLOCK
+        incr skew_buffers
+    }
+}
+puts "Clock pins clocked later: [dict size $skewed], behind $skew_buffers buffers"
+report_corners
+
+# ------------------------------------------------------------------------------
+# Long nets
+# ------------------------------------------------------------------------------
+# On run R13 the scan-enable net net3597 reaches 1.56 ns at its far pins
+# against 1.5 ns: a buf_16 drives 40 loads spread over 750 um, and the wire
+# adds 0.70 ns to the driver's 0.79 ns. repair_design on the extraction left
+# it (run R13r). Each signal net with a load over 90% of the limit at ss
+# gets its loads grouped in squares of 100 um, each group behind a buf_4 at
+# its center.
+set slew_limit [sta::max_slew_check_limit]
+set long_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] <= 0.9 * $slew_limit} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set db_net [sta::sta_to_db_net $net]
+    dict set long_nets [$db_net getName] $db_net
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set square [expr {100 * $dbu}]
+set long_buffers 0
+dict for {name db_net} $long_nets {
+    set groups [dict create]
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" [list $iterm $x $y]
+    }
+    dict for {key group} $groups {
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach load $group {
+            lassign $load iterm x y
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $group]
+        insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_4 \
+            -location [list [expr {$sx / double($n) / $dbu}] [expr {$sy / double($n) / $dbu}]] \
+            -buffer_name split_long -net_name split_long_net
+        incr long_buffers
+    }
+}
+puts "Long nets: [dict size $long_nets], their loads put behind $long_buffers buffers"
+
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing_estimated -setup -setup_margin $setup_margin -skip_buffer_removal \
     -max_utilization $::env(MAX_UTILIZATION) -repair_tns 100
@@ -56,56 +205,45 @@ repair_timing_estimated -hold -hold_margin $hold_margin -max_utilization $::env(
 report_corners
 report_corners $reports/repaired.rpt
 
-# Only new and resized cells move, so every other wire stays as routed.
+# Only new and resized cells move; the others keep their places.
 legalize_changed $before
 set changed [changed_cells $before]
 puts "Cells added, resized or moved: [llength $changed]"
 
 # ------------------------------------------------------------------------------
-# Routing of the changed nets
+# Detailed route again, of every signal net
 # ------------------------------------------------------------------------------
-# Each net on a changed cell loses its wires and is routed again from its new
-# global route. The router can stop on a neighbour's pin that has lost its
-# access (DRT-1231), and route_changed then routes that cell's nets again.
-set rerouted [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "Nets routed again: [dict size $rerouted]"
+# The global router routes the changed nets again and keeps the guides of
+# the others. Run R13r rerouted only the 586 nets on changed cells, and the
+# detailed router stayed at 1,539 violations for 58 iterations: it left the
+# wires of unchanged nets in place, and most violations lay between those
+# and the rerouted nets. Here every signal net loses its wires and the
+# detailed router routes the whole design again from the guides, as the
+# routing stage did; the timing of unchanged nets then moves by what the new
+# wires differ from the old ones, which the sign-off extraction measures.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 restore_rules $rules
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "Signal nets routed again: $cleared"
 global_connect
 set route_args [list -output_drc $reports/drc.rpt -verbose 1]
-route_changed $route_args $changed 0
+detailed_route {*}$route_args
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+    write_db [file rootname $::env(STAGE_OUT)]-violations.odb
+    error "detailed route ended with $violations violations"
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-# A rerouted net can break the antenna rule where it met it before. Each gate
-# over the ratio on such a net gets a diode beside it, with every other cell
-# locked and the net's wires kept, so the router adds only the diode's stub.
-set new_antennas [dict remove [antenna_nets $reports/antennas_rerouted.rpt] {*}[dict keys $antennas_before]]
-puts "Nets over the antenna ratio after the reroute that met it before: [dict size $new_antennas]"
-if {[dict size $new_antennas]} {
-    set locked [lock_placed]
-    puts "Antenna diodes: [diodes_beside_gates $reports/antennas_rerouted.rpt $new_antennas]"
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    unlock_cells $locked
-    check_moved_placement
-    route_changed $route_args {} 0
-}
-check_antennas -report_file $reports/antennas.rpt
+# One diode round with every other cell locked, as in the routing stage.
+antenna_rounds $reports $route_args 1 {} 0
 global_connect
 
 if {![design_is_routed]} {
