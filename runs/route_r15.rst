@@ -334,12 +334,25 @@ Steiner trees; a repair that judges those nets from the global route, or
 with a wire allowance taken from the extraction, is the next step. It was not
 run.
 
-6. Not run
+6. The committed chain, started from R14's placement (C15)
+==========================================================
+
+``make FLOW_VARIANT=chain1 final`` was started with the committed scripts
+from R14's placement (the committed placement settings). Its clock tree and
+global route gave R14's figures exactly (-0.759 / -90.141 ns, hold
++0.050 ns), and its detailed route R14's violation counts iteration by
+iteration, down to 39 antenna nets after the diode round. Its first repair
+round, with SRAM ports in the skew step, clocked 185 pins later behind 260
+buffers (-0.760 / -22.8 ns, against -0.760 / -41.7 ns on R15 with registers
+only), split 8 long nets behind 18 buffers, and estimated -0.087 / -0.3 ns
+after 455 cell changes. That round was not extracted for this record, and
+the second round and the sign-off had not ended when this record was
+written.
+
+7. Not run
 ==========
 
-The committed chain (leaf regrouping at the tree, then two repair rounds
-with SRAM ports in the skew step from the first round on) has not been run
-end to end: R15 had registers only in its first round's skew step. R13r2,
+The committed chain has not been run end to end to sign-off (section 6). R13r2,
 R15 and R15b were run from R13's and R14's databases with the stage
 scripts as they then stood. The stepping ECO was not run on R15b. No run is
 signed off.

@@ -112,8 +112,8 @@ netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 of every chain of the stitched netlist with its rejection of a broken chain
 (`make scan-shift scan-shift-case`), and the directed bench runs beyond the
 sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 21 minutes (9 steps passed) on a
-clean clone of commit 7681ac0 on 15 cores, beside a detailed route.
+before the head write buffer fixes. It took 20 minutes (9 steps passed) on a
+clean clone of commit fc684b5 on 15 cores, beside a clock tree and global route.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
