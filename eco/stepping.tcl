@@ -453,8 +453,26 @@ proc insert_diodes {report nets} {
 
 # The router can stop on a pin of an untouched net that has lost its access
 # point (DRT-1231). That net loses its wires too, and the router starts again.
+# A new session's router does not take the saved wires as they were routed:
+# on the base's database it stopped on pins of cells that the ECO had not
+# touched, and then stayed at 17,011 violations (run IT4 on the committed
+# chain's database C15), as a sizing ECO of the base did at 2,055 (run
+# R16e). The first detailed route of the session therefore routes every
+# signal net again from its guides, as the base's repair rounds do; later
+# ones, in the same session, route only the changed nets.
+set ::routed_in_session 0
 proc route_changed {} {
     set block [ord::get_db_block]
+    if {!$::routed_in_session} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "First detailed route of the session: every signal net routed again ($cleared nets)"
+        set ::routed_in_session 1
+    }
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -verbose 1} message]

@@ -486,3 +486,53 @@ deciding runs follow the table.
      - 0
      - 49%
      - ``route_r15.rst``
+   * - C15
+     - the committed chain (commit fc684b5) from R14's placement: two repair rounds, SRAM ports in the skew step
+     - sign-off (flow variant chain1): no transition or capacitance pin, 13 antenna nets
+     - -0.258
+     - -1.3
+     - 0.028 (0.020 in shift)
+     - incremental route clear
+     - 0
+     - 49%
+     - ``route_r16.rst``
+   * - R16e
+     - sizing ECO on C15's saved second round, as a stage of its own
+     - detailed route of the 105 changed nets stuck at 2,055 violations
+     - +0.036 (estimate)
+     - 0
+     - 0.028
+     - --
+     - not finished
+     - 49%
+     - ``route_r16.rst``
+   * - R16
+     - C15's second round with one pass of the sizing ECO on its own extraction, in the routing session
+     - sign-off (flow variant r16): no transition, capacitance or antenna miss
+     - -0.186
+     - -1.1
+     - 0.027
+     - incremental route clear
+     - 0
+     - 50%
+     - ``route_r16.rst``
+   * - IT4
+     - stepping ECO on C15's final database, changed nets routed in a new session
+     - first round's route stuck at 17,011 violations, stopped
+     - -0.266 (estimate)
+     - -1.2
+     - 0.040
+     - --
+     - not finished
+     - 49%
+     - ``route_r16.rst``
+   * - IT5
+     - IT4 with the first detailed route of the session routing every signal net again
+     - first round routed to 0 violations, second round running at this record
+     - -3.192 (first round extracted), -0.178 (second round estimate)
+     - -215.2
+     - 0.034
+     - --
+     - 0 (first round)
+     - 49%
+     - ``route_r16.rst``

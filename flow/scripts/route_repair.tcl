@@ -246,6 +246,13 @@ if {$violations} {
 antenna_rounds $reports $route_args 1 {} 0
 global_connect
 
+# ------------------------------------------------------------------------------
+# Sizing ECO on this round's extraction (last round only)
+# ------------------------------------------------------------------------------
+if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)} {
+    source flow/scripts/route_eco.tcl
+}
+
 if {![design_is_routed]} {
     error "some nets are left unrouted"
 }

@@ -8,46 +8,51 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R15b](runs/img/numbat_tm_route_r15b.png)
+![Routed design, run R16](runs/img/numbat_tm_route_r16.png)
 
-The picture shows met1 to met3 of run R15b's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R16's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them, spread under columns 2 to 4 over the band's full
 height.
 
 ## Status
 
-The design is **not signed off**. The best run is **R15b**
-(`runs/route_r15.rst`): the RTL of commit 22c9fe9, placement at a density
-of 0.35, long register clock leaves regrouped at the tree (R14), and two
-rounds of the repair on the routed extraction, each with useful skew at
-the clock pins of registers and SRAM ports that miss setup, long nets split
-by place, data path and hold repair, a detailed route of every signal net
-from the guides and one diode round. Signed off with `--record`:
-**SIGNOFF OPEN**, 26 checks passed, open:
+The design is **not signed off**. The best run is **R16**
+(`runs/route_r16.rst`): the RTL of commit 22c9fe9, placement at a density
+of 0.35, long register clock leaves regrouped at the tree (R14), two
+rounds of the repair on the routed extraction (useful skew at the clock
+pins of registers and SRAM ports that miss setup, long nets split by place,
+data path and hold repair, a detailed route of every signal net from the
+guides, one diode round), and at the end of the second round a sizing ECO
+on that round's own extraction, in the routing session: drivers over a
+limit get a larger drive, setup is repaired by resizing and pin swaps only,
+and only the changed cells' nets are routed again, followed by diode
+rounds. Signed off with `--record`: 26 checks passed, and the one open
+class is
 
-- setup at ss in func: -0.283 ns on 31 endpoints (-2.5 ns in all), the
-  write inputs of `u_head_mem` and the link SRAMs and the visit's
-  `drr_port1_address`; the repair's estimate read -0.015 ns, and the routed
-  long nets into the macro rows read up to 0.26 ns slower than their
-  estimate;
-- 3 transition pins and 1 capacitance pin, all on one driver whose net the
-  long-net step made (`_56352_/Y`, 1.507 ns and 56.77 fF against 1.494 ns
-  and 54.94 fF);
-- 17 antenna nets.
+- setup at ss in func: -0.186 ns on 12 endpoints (-1.1 ns in all), at the
+  visit's `drr_port1_address` registers; the ECO estimated +0.036 ns, and
+  the nets that it routed again came out of the router longer.
 
-Hold is met at every corner in both modes (worst +0.004 ns, shift at ff),
-the clock transition is met (133 ps at tt), and DRC, LVS, IR drop, bench,
+No pin is over a transition or capacitance limit and no net over the
+antenna ratio (the run's verdict read SIGNOFF FAIL only because the
+pending rows of those two classes were still listed; they are removed).
+Hold is met at every corner in both modes (worst +0.020 ns, shift at ff),
+the clock transition is met (136 ps at tt), and DRC, LVS, IR drop, bench,
 coverage, mutants, gate-level simulation and equivalence pass. The path
-there: R13 (density 0.35, larger global-route reserves) read -0.656 ns with
-37 clock pins over the clock transition; R14 regrouped the long clock
-leaves and met it; the repair stage, which R13r could not route, now routes
+there: R13 read -0.656 ns with 37 clock pins over the clock transition;
+R14 regrouped the long clock leaves and met it; the repair stage routes
 every net again and converges (R13r2); R15 and R15b added the useful skew
-and the long-net split. The committed chain runs these steps in this order
-but has not been run end to end (R15's first round had the skew step for
-registers only). R10 (older RTL) read -0.500 ns before any repair stage.
+and the long-net split (-0.298 and -0.283 ns); C15, the committed chain
+from R14's placement, read -0.258 ns with no electrical miss and 13
+antenna nets; R16 added the ECO. R16 ran the committed scripts on C15's
+first-round database; the chain has not been run from synthesis in one
+command with them.
 
-The industrial stepping has no routed database on a current base. The table
+The industrial stepping has no routed database on a current base: its ECO
+now routes every signal net again in its first detailed route, since a new
+session's router stalls on the saved wires (IT4), and run IT5 on C15's
+database routed its first round that way to 0 violations. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
@@ -58,34 +63,33 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -0.283 ns (31 endpoints, -2.5 ns in all) after two repair rounds; -0.298 ns after one (R15), -0.656 ns without (R13) | R15b, R15, R13 |
-| Setup at tt and ff, func; setup in shift | met | met (+2.870 ns at tt, +3.778 ns at ff, +8.218 ns in shift) | R15b |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.004 ns, shift at ff) | R15b |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | 3 pins over transition and 1 over capacitance, all on one driver (`_56352_/Y`, 1.507 ns, 56.77 fF against 54.94 fF); R15: none and 1; R13: 21 and 1 | R15b, R15, R13 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.99 ns mean, 1.52 ns skew with the useful skew (1.04 ns on R14 without it) | R15b, R14 |
-| Port skew at the port registers | 0.5 ns | 0.345 ns at ss | R15b |
-| Clock transition | 150 ps at tt | 133 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R15b, R14, R13 |
+| Setup at ss 1.60 V 100 C, func | met | -0.186 ns (12 endpoints, -1.1 ns in all) after two repair rounds and the sizing ECO; -0.258 ns without the ECO (C15), -0.283 ns (R15b), -0.656 ns without the repair stage (R13) | R16, C15, R15b, R13 |
+| Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R16 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.020 ns, shift at ff) | R16 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R16, C15 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.98 ns mean, 1.50 ns skew with the useful skew (1.04 ns on R14 without it) | R16, R14 |
+| Port skew at the port registers | 0.5 ns | 0.339 ns at ss | R16 |
+| Clock transition | 150 ps at tt | 136 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R16, R14, R13 |
 | Utilization of the synthesized netlist | 45% | 45.4% (49,422 cells) | synthesis, commit 22c9fe9 (R12) |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 49,422 after synthesis, 68,022 placed with buffers, taps, decap and diodes | commit 22c9fe9, R15b |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R15b |
-| Power on the workload | reported | 194.2 mW (estimate) | R15b |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R15b |
-| Antennas | clean | 17 nets after the second repair round's diode round (22 on R15, 43 on R13) | R15b, listed |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | R15b |
+| Standard cells | about 36,000 planned | 49,422 after synthesis, 68,045 placed with buffers, taps, decap and diodes | commit 22c9fe9, R16 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R16 |
+| Power on the workload | reported | 194.2 mW (estimate) | R16 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R16 |
+| Antennas | clean | 0 nets (13 on C15 before the ECO's diode rounds, 17 on R15b) | R16 |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R16 |
 | Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R15b |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R16 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | first round on R5 only: 763 cells changed (1.29%), no endpoint worse, hold +0.042 ns at ff, 50 pins still over a limit; not routed to the end | IT2, listed misses of IT1 stand |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-setup after routing (-0.283 ns into the SRAM write inputs, where the
-repair's estimate of long nets reads optimistic); one driver over its
-transition and capacitance limits; 17 antenna nets; the multicast and
-requeue cases DR-45 to DR-47; the refill stall DR-48; and the stepping ECO
-on a base that meets its targets.
+setup after routing (-0.186 ns at the visit's `drr_port1_address`, where
+the nets that the ECO routes again come out longer than judged); the
+multicast and requeue cases DR-45 to DR-47; the refill stall DR-48; and the
+stepping ECO on a base that meets its targets.
 
 ## Documents
 
@@ -130,8 +134,9 @@ takes several hours.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make route-repair` and `make route-repair2` (the
-first and second rounds of the repair on the routed extraction; `make final`
-takes the second, and `ROUTED_DB=...` selects another database), `make final`,
+first and second rounds of the repair on the routed extraction, the second
+ending with the sizing ECO on its own extraction; `make final` takes the
+second, and `ROUTED_DB=...` selects another database), `make final`,
 `make handoff`, `make image` (placement picture), `make route-image` (routed
 picture), and `make rc-fit`, which fits the flow's wire RC to a routed run's
 sign-off extraction. Results go to `build/numbat_tm-base/`
