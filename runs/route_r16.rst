@@ -194,6 +194,22 @@ removed. Setup is the one open class.
      - 0, clean, 0
      - 0, clean, 0
 
+R16b tried a variant of the ECO, which is not in the repository: up to
+three passes, each on the extraction of the last, and only the changed
+cells' own nets routed again (not those of the cells beside them). Its
+first pass made R16's changes and routed 39 nets again in place of 105, its
+diode rounds found 16 and then 2 nets, and the extraction then read::
+
+    ECO pass 1: setup -0.23637448223360003 ns at ss, 21 pins over a limit, 0 antenna nets
+
+that is, 0.05 ns worse than R16 after the same changes, and 21 pins over a
+transition or capacitance limit that R16 did not have. Its second pass
+(2 drivers resized, 1 cell and 4 pin swaps for setup, estimate +0.071 ns)
+was still running when this record was written. A pass thus moves the
+worst slack by a few tenths of a nanosecond either way through the nets
+that it routes again, more than the sizing gains; the one-pass ECO of R16
+stays the flow's.
+
 4. The stepping's routes (IT4, IT5)
 ===================================
 
@@ -223,9 +239,25 @@ The second round resized 67 cells and put in 18 buffers for the transition
 misses, and its setup repair of the 19 endpoints that the ECO had made worse
 took ss back to -0.178 ns (estimate, 207 pins over a limit).
 
-Its second round (113 cells changed, 393 nets routed again in the same
-session, then diode rounds) was still running when this record was written,
-so IT5 has no final extraction, no sign-off and no cell count yet.
+Its second round changed 113 cells and routed 393 nets again in the same
+session (to 0 violations), and its diode rounds found 10 and then 2 nets.
+The extraction of the second round then read::
+
+    round2/routed func_ss_100C_1v60     setup WNS   -3.081 ns  TNS   -201.196 ns  hold WNS    0.288 ns
+    round2/routed func_ff_n40C_1v95     setup WNS    3.782 ns  TNS      0.000 ns  hold WNS    0.032 ns
+    round2/routed shift_ff_n40C_1v95    setup WNS   11.033 ns  TNS      0.000 ns  hold WNS    0.032 ns
+    round2/routed pins over a slew, capacitance or fanout limit: 552
+    Round 2: 67 changed nets routed at over twice their estimate
+    Round 2 routed: 69 nets over a limit, 288 endpoints worse than the base, hold met: 1
+    ECO cells: 68362 placed, 191 added, 703 resized, 239 moved (1.66%), 196 antenna diodes
+
+The route of the stepping is thus clear, and hold is met with the 60 ps of
+uncertainty at every corner in both modes, within 1.66% of the cells. But
+setup at ss reads -3.08 ns on the routed ECO against -0.178 ns estimated,
+and 552 pins are over the stepping's limits: both rounds judge their new
+and changed nets by estimate, and 63 and 67 of those nets came out of the
+router at over twice it. IT5 was not signed off; its paths were not read
+for this record.
 
 5. Not run
 ==========
@@ -245,3 +277,10 @@ so IT5 has no final extraction, no sign-off and no cell count yet.
 Files: ``build/numbat_tm-r16/reports/5_4_repair/eco_*.rpt`` (the ECO's
 reports), ``build/signoff/numbat_tm-chain1`` and ``build/signoff/numbat_tm-r16``
 (sign-off); none is committed.
+
+Observed and not explained: during IT5 and R16b, files with garbage names
+(a control character, or a Tcl object handle such as
+``_d8862d375b550000_p_odb__dbInst``) appeared in the working folder, each
+holding a global-router congestion marker ("violation type: Horizontal
+congestion ... overflow:1"). They were deleted; which call writes them was
+not traced.

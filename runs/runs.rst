@@ -528,11 +528,21 @@ deciding runs follow the table.
      - ``route_r16.rst``
    * - IT5
      - IT4 with the first detailed route of the session routing every signal net again
-     - first round routed to 0 violations, second round running at this record
-     - -3.192 (first round extracted), -0.178 (second round estimate)
-     - -215.2
-     - 0.034
+     - both rounds routed to 0 violations, extracted (not signed off): 552 pins over a limit, 1.66% of cells
+     - -3.081
+     - -201.2
+     - 0.032
      - --
-     - 0 (first round)
+     - 0
      - 49%
+     - ``route_r16.rst``
+   * - R16b
+     - R16 with up to three ECO passes, only the changed cells' own nets routed again (not committed)
+     - first pass extracted, second pass running at this record
+     - -0.236
+     - -2.1
+     - 0.026
+     - incremental route clear
+     - 0
+     - 50%
      - ``route_r16.rst``

@@ -49,10 +49,13 @@ antenna nets; R16 added the ECO. R16 ran the committed scripts on C15's
 first-round database; the chain has not been run from synthesis in one
 command with them.
 
-The industrial stepping has no routed database on a current base: its ECO
-now routes every signal net again in its first detailed route, since a new
-session's router stalls on the saved wires (IT4), and run IT5 on C15's
-database routed its first round that way to 0 violations. The table
+The industrial stepping is not signed off. Its ECO now routes every signal
+net again in its first detailed route, since a new session's router stalls
+on the saved wires (IT4). Run IT5 on C15's database routed both rounds that
+way to 0 violations and met hold with 60 ps of uncertainty everywhere,
+touching 1.66% of the cells, but its extraction read -3.08 ns at ss and
+552 pins over the stepping's limits, since its new nets came out of the
+router far longer than their estimate. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
@@ -82,7 +85,7 @@ the run or commit that gave each (records in `runs/`).
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R16 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | first round on R5 only: 763 cells changed (1.29%), no endpoint worse, hold +0.042 ns at ff, 50 pins still over a limit; not routed to the end | IT2, listed misses of IT1 stand |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C15: hold met at every corner in both modes, 1.66% of cells touched, routed clean; setup -3.08 ns at ss and 552 pins over a limit on its extraction (not signed off) | IT5, listed misses of IT1 stand |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
@@ -116,8 +119,10 @@ netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 of every chain of the stitched netlist with its rejection of a broken chain
 (`make scan-shift scan-shift-case`), and the directed bench runs beyond the
 sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 20 minutes (9 steps passed) on a
-clean clone of commit fc684b5 on 15 cores, beside a clock tree and global route.
+before the head write buffer fixes. It took 32 minutes (9 steps passed) on a
+clean clone of commit 476b273 on 15 cores, beside a repair round and a
+stepping run of the flow (20 minutes for commit fc684b5 beside a clock tree
+and global route).
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
