@@ -205,7 +205,8 @@ diode rounds found 16 and then 2 nets, and the extraction then read::
 that is, 0.05 ns worse than R16 after the same changes, and 21 pins over a
 transition or capacitance limit that R16 did not have. Its second pass
 (2 drivers resized, 1 cell and 4 pin swaps for setup, estimate +0.071 ns)
-was still running when this record was written. A pass thus moves the
+was stopped unfinished in its detailed route, to give the machine to the
+CI run. A pass thus moves the
 worst slack by a few tenths of a nanosecond either way through the nets
 that it routes again, more than the sizing gains; the one-pass ECO of R16
 stays the flow's.

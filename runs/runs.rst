@@ -538,7 +538,7 @@ deciding runs follow the table.
      - ``route_r16.rst``
    * - R16b
      - R16 with up to three ECO passes, only the changed cells' own nets routed again (not committed)
-     - first pass extracted, second pass running at this record
+     - first pass extracted, second pass stopped in its route
      - -0.236
      - -2.1
      - 0.026
