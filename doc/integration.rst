@@ -13,11 +13,10 @@ at its east edge. Clocks, resets and scan sit on the north edge. The ports,
 word formats and tables are specified in the Numbat-TM interface
 specification, and the design in the Numbat-TM specification.
 
-The core is planned at 3,740 um wide and about 1,873 um tall (Numbat-TM
-specification, section 11.1). The height is an estimate until the outline is
-fixed from the synthesized area at RTL freeze. Signals use met1 to met4 and
-the power grid uses met4 and met5 straps, so no chip wiring may cross the
-block.
+The die is 3,760.04 um x 1,852.32 um and the core 3,739.80 um x 1,830.56 um,
+fixed at RTL freeze (Numbat-TM specification, section 11.1). Signals use
+met1 to met4 and the power grid uses met4 and met5 straps, so no chip wiring
+may cross the block.
 
 2. Clocks and resets
 ====================
@@ -157,12 +156,12 @@ adds to it and must come out of the chip's share of the supply tolerance.
 
 ``make handoff`` builds the views below for a revision, the base revision by
 default and the industrial-temperature stepping with ``FLOW_VARIANT=it``, in
-``build/numbat_tm-VARIANT/handoff/``. The timing models are written one corner
-per session, from the functional constraints without their driving cells,
-and each mode's constraints are read on the final database and written out
-resolved. The base revision's views were last built from run R9 with the
-repair stage, whose clock trunk is open; that revision is not signed off, and
-the views serve only to check the flow that makes them.
+``build/numbat_tm-VARIANT/handoff/``. ``make signoff`` builds both from a
+clean checkout. The timing models are written one corner per session, from
+the functional constraints without their driving cells, and each mode's
+constraints are read on the final database and written out resolved. Neither
+revision is signed off (section 11), so the views are those of the best
+routed database, which the README names with its run.
 
 ============================= =========================================================
 View                          Content
@@ -185,3 +184,69 @@ View                          Content
 The SRAMs are characterized at the typical corner only, so the block's
 timing through them is derated by 10% and every figure that rests on it is an
 estimate.
+
+9. Industrial-temperature stepping
+==================================
+
+The stepping is an ECO on the base revision's routed database (Numbat-TM
+specification, section 14). Ports, pin places, the abstract's outline,
+the clock tree and the macro placement are those of the base, so the LEF
+and the chip's floorplan serve both. The differences that the chip sees are
+listed below.
+
+=============================== ============================ ============================
+Item                            Base revision                Stepping
+=============================== ============================ ============================
+Hold uncertainty                40 ps                        60 ps
+Maximum transition, every net   1.5 ns                       1.0 ns
+Netlist                         ``numbat_tm.v``              up to 3% of the standard
+                                                             cells added, resized or
+                                                             moved
+Constraints                     ``numbat_tm_func.sdc``,      the same, with the
+                                ``numbat_tm_shift.sdc``      stepping's limits appended
+Timing models, parasitics, GDS  built from the base          built from the ECO
+=============================== ============================ ============================
+
+The stepping's sign-off compares its netlist with the unchanged RTL for
+equivalence, and its port timing is that of its own Liberty views.
+
+10. Not checked
+===============
+
+The following items are outside the block's sign-off and must be covered
+by the chip's own checks.
+
+- The SRAMs are characterized at the typical corner only. Timing through
+  them is derated by 10%, and every figure that rests on them (SRAM access,
+  setup and clock-to-output in the Liberty views) is an estimate.
+- LVS compares the standard cells and their wiring. The SRAMs are black
+  boxes, compared by their pins only.
+- The static IR analysis assumes 10 mW for each SRAM and the feed points of
+  section 7. No dynamic drop and no electromigration check has been run.
+- Power is an estimate from the bench's sustained workload, with the SRAMs
+  at their assumed 10 mW.
+- The SRAMs are not on the scan chains, and the block has no memory
+  self-test.
+
+11. Open items
+==============
+
+The block is not signed off. The README's targets table gives each open
+item with its best figure and the run that measured it, and the design
+review gives the open functional cases. At the time of writing they are:
+
+- Setup at ss in the functional mode misses by 0.118 ns on 15 endpoints
+  (run R17), on one chain from the enqueue's bypass check through the
+  visit's ``drr_port1_address`` registers to the head table's write data.
+  Every other timing, electrical, clock, antenna, DRC, LVS and IR check
+  of the base revision passes.
+- Multicast copies behind a member with a second copy or a short quantum,
+  and copies 9 to 14 of a 16-member group, leave later than 11 + k cycles
+  (DR-45, DR-46).
+- Two backlogged subscribers whose visits end on a copy that does not fit
+  get 421 to 472 dequeues per 1,000 cycles against 500 (DR-47).
+- With four backlogged subscribers at the largest quantum, 5 of 18 token
+  refill sweeps credit nothing (DR-48).
+- The stepping is not signed off: on the committed chain's database its
+  last extracted run read -3.08 ns of setup at ss and 552 pins over its
+  limits, with hold met at every corner in both modes (run IT5).

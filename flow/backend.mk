@@ -10,12 +10,14 @@ CLOCK_DIR      = $(BUILD_DIR)/reports/clock
 # The final database is the second round of the repair on the routed
 # extraction (5_4_repair.odb, each round with useful skew, long nets split,
 # data path and hold repair, a detailed route of every signal net and one
-# diode round), which ends with a sizing ECO on its own extraction, and for
-# the stepping its ECO. One round (run R15) left setup at -0.298 ns on the
-# extraction and two without the ECO (R15b) -0.283 ns, since the estimate of
-# the nets that a round makes read about 0.2 to 0.3 ns optimistic; the ECO
-# makes no net. The stepping's routed database is its ECO's (5_2_route.odb).
-# ROUTED_DB selects another database.
+# diode round), which ends with passes of a skew and sizing ECO on its own
+# extraction, and for the stepping its ECO. One round (run R15) left setup
+# at -0.298 ns on the extraction and two without the ECO (R15b) -0.283 ns,
+# since the estimate of the nets that a round makes read about 0.2 to 0.3 ns
+# optimistic; the ECO makes no data net (unless it must repair hold) and
+# keeps its best extracted state.
+# The stepping's routed database is its ECO's (5_2_route.odb). ROUTED_DB
+# selects another database.
 ifeq ($(FLOW_VARIANT),it)
 ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
 else
@@ -63,8 +65,8 @@ $(ROUTE_DIR)/%_slow.spef: $(ROUTE_DIR)/%.odb flow/scripts/extract.tcl
 $(ROUTE_DIR)/5_3_repair.odb: $(ROUTE_DIR)/5_2_route.odb $(ROUTE_DIR)/5_2_route_slow.spef flow/scripts/route_repair.tcl flow/scripts/reroute.tcl
 	$(RUN_STAGE) flow/scripts/route_repair.tcl 2>&1 | tee $(LOG)/5_3_repair.log
 
-# The second round ends with the sizing ECO on its own extraction, which a
-# session of its own makes (OPENROAD).
+# The second round ends with the skew and sizing ECO on its own
+# extraction, which a session of its own makes (OPENROAD).
 $(ROUTE_DIR)/5_4_repair.odb: private export ROUTE_ECO = 1
 $(ROUTE_DIR)/5_4_repair.odb: private export OPENROAD := $(OPENROAD)
 $(ROUTE_DIR)/5_4_repair.odb: $(ROUTE_DIR)/5_3_repair.odb $(ROUTE_DIR)/5_3_repair_slow.spef flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/reroute.tcl flow/scripts/extract.tcl

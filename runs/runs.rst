@@ -546,3 +546,23 @@ deciding runs follow the table.
      - 0
      - 50%
      - ``route_r16.rst``
+   * - C17
+     - the committed chain of commit 9dcda85 from synthesis, in one command (release run)
+     - final database; repeats R14, C15 and R16 stage by stage
+     - -0.186
+     - -1.1
+     - 0.027
+     - incremental route clear
+     - 0
+     - 50%
+     - ``route_r17.rst``
+   * - R17
+     - C17's second round with the ECO in passes (useful skew, sizing, best extracted state kept)
+     - sign-off (flow variant r17): setup the one open class
+     - -0.118
+     - -0.8
+     - 0.027
+     - incremental route clear
+     - 0
+     - 50%
+     - ``route_r17.rst``

@@ -68,86 +68,8 @@ set before [cell_state]
 # window around the register mean that the clock report checks (1.5 ns):
 # after run R15 the head table and link SRAMs' write inputs were most of
 # the misses, while their reads had 1 to 4 ns to spare.
-set skew_cell   sky130_fd_sc_hd__clkbuf_1
-set skew_slow   0.30
-set skew_fast   0.12
-set skew_margin 0.10
-set skew_most   3
-set sram_late   1.5
-proc worst_slack {args} {
-    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} { return 1e9 }
-    return [get_property [lindex $paths 0] slack]
-}
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-# The endpoints are listed first: a later search frees the paths found.
-set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-    if {$iterm ne "NULL"} { lappend endpoints $iterm [get_property $path slack] }
-}
-set skewed [dict create]
-set ports [get_ports {in_* out_* drop_*}]
-foreach {iterm slack} $endpoints {
-    set inst   [$iterm getInst]
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        if {![regexp {^[a-z]+([01])} [[$iterm getMTerm] getName] match port]} continue
-        set clock_pin [get_pins $name/clk$port]
-        set inputs {}
-        foreach other [$inst getITerms] {
-            set mterm [[$other getMTerm] getName]
-            if {[$other isInputSignal] && [regexp "^(addr|din|csb|web|wmask)$port" $mterm]} {
-                lappend inputs [get_pins $name/$mterm]
-            }
-        }
-        set late_room [expr {$register_mean + $sram_late - [get_property $clock_pin arrival_max_rise]}]
-        set launch [get_pins $name/clk$port]
-        set capture $inputs
-    } else {
-        if {[string match *dlclkp* $master] || [$inst findITerm CLK] eq "NULL"} continue
-        if {[string match clknet_port* [[[$inst findITerm CLK] getNet] getName]]} continue
-        set clock_pin [get_pins $name/CLK]
-        set late_room 1e9
-        set launch  [get_cells $name]
-        set capture [get_cells $name]
-        if {[llength [find_timing_paths -path_delay max -from $ports -to $capture -group_path_count 1]] ||
-            [llength [find_timing_paths -path_delay max -from $launch -to $ports -group_path_count 1]]} continue
-    }
-    set key [get_full_name $clock_pin]
-    if {[dict exists $skewed $key]} continue
-    set stages [expr {int(ceil((0.05 - $slack) / $skew_slow))}]
-    foreach {limit step} [list [worst_slack -corner slow -path_delay max -from $launch] $skew_slow \
-                               [worst_slack -corner slow -path_delay min -to $capture] $skew_slow \
-                               [worst_slack -corner fast -path_delay min -to $capture] $skew_fast \
-                               $late_room $skew_slow] {
-        set stages [expr {min($stages, int(floor(($limit - $skew_margin) / $step)))}]
-    }
-    set stages [expr {min($stages, $skew_most)}]
-    if {$stages < 1} continue
-    dict set skewed $key [list $clock_pin $stages]
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set skew_buffers 0
-dict for {key entry} $skewed {
-    lassign $entry pin stages
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $skew_cell \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name clkbuf_skew -net_name clknet_skew]
-        [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]] setSigType CLOCK
-        incr skew_buffers
-    }
-}
-puts "Clock pins clocked later: [dict size $skewed], behind $skew_buffers buffers"
+lassign [useful_skew 0 0.05] skew_pins skew_buffers
+puts "Clock pins clocked later: $skew_pins, behind $skew_buffers buffers"
 report_corners
 
 # ------------------------------------------------------------------------------
@@ -255,6 +177,11 @@ if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)} {
 
 if {![design_is_routed]} {
     error "some nets are left unrouted"
+}
+if {[info exists ::stage_result]} {
+    file copy -force $::stage_result $::env(STAGE_OUT)
+    puts "Stage result: $::stage_result"
+    exit
 }
 save_stage $::env(STAGE_OUT)
 puts "Router violations: [drt::detailed_route_num_drvs]"

@@ -8,46 +8,50 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R16](runs/img/numbat_tm_route_r16.png)
+![Routed design, run R17](runs/img/numbat_tm_route_r17.png)
 
-The picture shows met1 to met3 of run R16's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R17's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them, spread under columns 2 to 4 over the band's full
 height.
 
 ## Status
 
-The design is **not signed off**. The best run is **R16**
-(`runs/route_r16.rst`): the RTL of commit 22c9fe9, placement at a density
+The design is **not signed off**. The best run is **R17**
+(`runs/route_r17.rst`): the RTL of commit 22c9fe9, placement at a density
 of 0.35, long register clock leaves regrouped at the tree (R14), two
 rounds of the repair on the routed extraction (useful skew at the clock
 pins of registers and SRAM ports that miss setup, long nets split by place,
 data path and hold repair, a detailed route of every signal net from the
-guides, one diode round), and at the end of the second round a sizing ECO
-on that round's own extraction, in the routing session: drivers over a
-limit get a larger drive, setup is repaired by resizing and pin swaps only,
-and only the changed cells' nets are routed again, followed by diode
-rounds. Signed off with `--record`: 26 checks passed, and the one open
-class is
+guides, one diode round), and at the end of the second round an ECO in
+passes on the round's own extraction, in the routing session: each pass
+clocks late registers later where their launched paths and hold allow,
+resizes drivers over a limit and repairs setup by sizing and pin swaps,
+routes only the changed cells' nets again and runs diode rounds, and the
+stage keeps the best extracted state. Signed off with `--record`: 28
+checks passed, and the one open class is
 
-- setup at ss in func: -0.186 ns on 12 endpoints (-1.1 ns in all), at the
-  visit's `drr_port1_address` registers; the ECO estimated +0.036 ns, and
-  the nets that it routed again came out of the router longer.
+- setup at ss in func: -0.118 ns on 15 endpoints (-0.8 ns in all). The
+  worst paths form one chain, from the enqueue's bypass check through the
+  visit's `drr_port1_address` registers and its decision to the head
+  table's write data, so the middle registers have no slack to lend and
+  the head table's clock already sits at the late end of its window. Each
+  pass's reroute moves the extracted slack by up to 0.25 ns against its
+  estimate (the last pass estimated +0.051 ns and read -0.183 ns).
 
 No pin is over a transition or capacitance limit and no net over the
-antenna ratio (the run's verdict read SIGNOFF FAIL only because the
-pending rows of those two classes were still listed; they are removed).
-Hold is met at every corner in both modes (worst +0.020 ns, shift at ff),
-the clock transition is met (136 ps at tt), and DRC, LVS, IR drop, bench,
-coverage, mutants, gate-level simulation and equivalence pass. The path
-there: R13 read -0.656 ns with 37 clock pins over the clock transition;
-R14 regrouped the long clock leaves and met it; the repair stage routes
-every net again and converges (R13r2); R15 and R15b added the useful skew
-and the long-net split (-0.298 and -0.283 ns); C15, the committed chain
-from R14's placement, read -0.258 ns with no electrical miss and 13
-antenna nets; R16 added the ECO. R16 ran the committed scripts on C15's
-first-round database; the chain has not been run from synthesis in one
-command with them.
+antenna ratio. Hold is met at every corner in both modes (worst +0.021 ns,
+shift at ff), the clock transition is met (136 ps at tt), and DRC, LVS, IR
+drop, bench, coverage, mutants, gate-level simulation and equivalence
+pass. The path there: R13 read -0.656 ns with 37 clock pins over the clock
+transition; R14 regrouped the long clock leaves and met it; the repair
+stage routes every net again and converges (R13r2); R15 and R15b added the
+useful skew and the long-net split (-0.298 and -0.283 ns); C15 read
+-0.258 ns; R16 added one sizing pass at the end (-0.186 ns); R17 made it
+passes with useful skew. The committed chain of commit 9dcda85 was run
+from synthesis in one command (C17, the release run) and repeated R14, C15
+and R16 stage by stage, to R16's sign-off figures; R17 ran the committed
+scripts from C17's first repair round.
 
 The industrial stepping is not signed off. Its ECO now routes every signal
 net again in its first detailed route, since a new session's router stalls
@@ -66,31 +70,32 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
 | Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
 | Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
-| Setup at ss 1.60 V 100 C, func | met | -0.186 ns (12 endpoints, -1.1 ns in all) after two repair rounds and the sizing ECO; -0.258 ns without the ECO (C15), -0.283 ns (R15b), -0.656 ns without the repair stage (R13) | R16, C15, R15b, R13 |
-| Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R16 |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.020 ns, shift at ff) | R16 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R16, C15 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.98 ns mean, 1.50 ns skew with the useful skew (1.04 ns on R14 without it) | R16, R14 |
-| Port skew at the port registers | 0.5 ns | 0.339 ns at ss | R16 |
-| Clock transition | 150 ps at tt | 136 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R16, R14, R13 |
+| Setup at ss 1.60 V 100 C, func | met | -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R17, R16, C17, C15, R13 |
+| Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R17 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.021 ns, shift at ff) | R17 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R17, R16 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.98 ns mean, 1.49 ns skew with the useful skew (1.04 ns on R14 without it) | R17, R14 |
+| Port skew at the port registers | 0.5 ns | 0.339 ns at ss | R17 |
+| Clock transition | 150 ps at tt | 136 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R17, R14, R13 |
 | Utilization of the synthesized netlist | 45% | 45.4% (49,422 cells) | synthesis, commit 22c9fe9 (R12) |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 49,422 after synthesis, 68,045 placed with buffers, taps, decap and diodes | commit 22c9fe9, R16 |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R16 |
-| Power on the workload | reported | 194.2 mW (estimate) | R16 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R16 |
-| Antennas | clean | 0 nets (13 on C15 before the ECO's diode rounds, 17 on R15b) | R16 |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | R16 |
+| Standard cells | about 36,000 planned | 49,422 after synthesis, 68,099 placed with buffers, taps, decap and diodes | commit 22c9fe9, R17 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R17 |
+| Power on the workload | reported | 194.3 mW (estimate) | R17 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R17 |
+| Antennas | clean | 0 nets (13 on C15 before the ECO's diode rounds, 17 on R15b) | R17 |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R17 |
 | Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R16 |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R17 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C15: hold met at every corner in both modes, 1.66% of cells touched, routed clean; setup -3.08 ns at ss and 552 pins over a limit on its extraction (not signed off) | IT5, listed misses of IT1 stand |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-setup after routing (-0.186 ns at the visit's `drr_port1_address`, where
-the nets that the ECO routes again come out longer than judged); the
+setup after routing (-0.118 ns on the chain through the visit's
+`drr_port1_address`, where each reroute of the ECO's changed nets moves
+the slack by more than the sizing gains); the
 multicast and requeue cases DR-45 to DR-47; the refill stall DR-48; and the
 stepping ECO on a base that meets its targets.
 
@@ -140,7 +145,7 @@ takes several hours.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make route-repair` and `make route-repair2` (the
 first and second rounds of the repair on the routed extraction, the second
-ending with the sizing ECO on its own extraction; `make final` takes the
+ending with the ECO in passes on its own extraction; `make final` takes the
 second, and `ROUTED_DB=...` selects another database), `make final`,
 `make handoff`, `make image` (placement picture), `make route-image` (routed
 picture), and `make rc-fit`, which fits the flow's wire RC to a routed run's
