@@ -124,10 +124,9 @@ netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 of every chain of the stitched netlist with its rejection of a broken chain
 (`make scan-shift scan-shift-case`), and the directed bench runs beyond the
 sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 32 minutes (9 steps passed) on a
-clean clone of commit 476b273 on 15 cores, beside a repair round and a
-stepping run of the flow (20 minutes for commit fc684b5 beside a clock tree
-and global route).
+before the head write buffer fixes. It took 27 minutes (9 steps passed) on a
+clean clone of commit 6cf31e1 on 15 cores, beside a stepping run of the flow
+(23 minutes for commit 9dcda85 alone).
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
