@@ -120,12 +120,13 @@ foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The changed nets are routed globally with the resources that the flow's
-# global route allows, against the base's stored routes.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# The changed nets are routed globally against the base's stored routes
+# with every track available, as the base's repair rounds route theirs. With
+# 20% of met1 and met2 held back, the stored routes overfilled the logic
+# area and the router sent changed nets round it: on the committed chain's
+# database (run C17) u_search.held_now[57], three pins within 115 um, was
+# routed through the south edge band at 0.58 pF against 0.03 pF on the
+# base, and setup at ss read -7.1 ns.
 
 # ------------------------------------------------------------------------------
 # Figures

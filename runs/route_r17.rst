@@ -185,7 +185,36 @@ The flow's extraction of the final database read the same (-0.118 /
 
 Setup stays the one open class, 0.068 ns better than R16.
 
-5. Not run
+5. The stepping's detours (C17's stepping)
+==========================================
+
+C17's release run went on to the stepping on its own base database (R16's
+equivalent) with the scripts of commit 9dcda85. Its first round resized or
+added 790 cells, routed 2,157 nets again and estimated -0.186 ns at ss, as
+the base. Its extraction then read::
+
+    round1/routed func_ss_100C_1v60     setup WNS   -7.132 ns  TNS  -2192.399 ns  hold WNS    0.293 ns
+    round1/routed func_tt_025C_1v80     setup WNS    2.516 ns  TNS      0.000 ns  hold WNS    0.097 ns
+    round1/routed pins over a slew, capacitance or fanout limit: 621
+    Round 1: 61 changed nets routed at over twice their estimate
+
+The worst path (``u_search.hold_set_subscriber_q[4]`` to
+``u_search.word_first[86]``) loses 7.4 ns in one cell: ``_51735_``
+(o22ai_2, resized from o22ai_1) drives ``u_search.held_now[57]`` at
+0.588 pF and a 10.1 ns transition. The net has three pins within 115 um,
+extracted at 0.031 pF on the base; on the stepping its guides and its wire
+run from x = 1,497 to 2,284 um and down to y = 28 um, through the band
+under the south SRAM row (35 resistors, 4.0 kohm). The global router sent
+the changed net round the logic area, and the detailed router followed it.
+The stepping's global route held back 20% of met1 and met2 and 10% of met3
+and met4 while it read the base's stored routes, which the base's repair
+rounds had routed with every track available, so the logic area read full
+(GRT-0115 on both rounds) where the rounds themselves route without
+congestion. The stepping now routes with every track available. Run IT6
+(the stepping on R17 with that change) was started; its figures are not in
+this record.
+
+6. Not run
 ==========
 
 - R17 was run outside make from a snapshot of the scripts now committed;
@@ -193,9 +222,9 @@ Setup stays the one open class, 0.068 ns better than R16.
 - No attempt was made on the chain's logic itself (the decision between
   ``drr_port1_address`` and ``u_head_mem``), which the placement and the
   repair rounds leave at 29 cells.
-- The stepping was not run on R17. C17's release run goes on to the
-  stepping after the base revision's sign-off; its figures are not part of
-  this record.
+- The stepping's second round on C17, its sign-off and the project checks
+  after it had not finished when this record was written, so release 1.0 is
+  not marked.
 
 Files: ``build/numbat_tm-r17/reports/5_4_repair/eco_*`` (the ECO's states,
 changes and paths), ``build/signoff/numbat_tm-r17`` (sign-off); none is

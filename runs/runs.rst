@@ -566,3 +566,13 @@ deciding runs follow the table.
      - 0
      - 50%
      - ``route_r17.rst``
+   * - IT-C17
+     - stepping ECO (commit 9dcda85) on C17's base, in the release run
+     - first round routed and extracted: 621 pins over a limit; changed nets sent round the logic area by the global route
+     - -7.132
+     - -2192.4
+     - 0.020
+     - congestion (GRT-0115)
+     - --
+     - 49%
+     - ``route_r17.rst``

@@ -59,7 +59,13 @@ on the saved wires (IT4). Run IT5 on C15's database routed both rounds that
 way to 0 violations and met hold with 60 ps of uncertainty everywhere,
 touching 1.66% of the cells, but its extraction read -3.08 ns at ss and
 552 pins over the stepping's limits, since its new nets came out of the
-router far longer than their estimate. The table
+router far longer than their estimate. The cause showed on the release
+run's stepping (on C17's base, -7.13 ns after its first round): its global
+route held back 20% of met1 and met2 while it read the base's stored
+routes, found the logic area full and sent changed nets round it, one
+three-pin net through the south edge band at 0.58 pF. The stepping now
+routes with every track available, as the base's repair rounds do; that
+change has not yet been measured. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
