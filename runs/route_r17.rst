@@ -210,9 +210,43 @@ The stepping's global route held back 20% of met1 and met2 and 10% of met3
 and met4 while it read the base's stored routes, which the base's repair
 rounds had routed with every track available, so the logic area read full
 (GRT-0115 on both rounds) where the rounds themselves route without
-congestion. The stepping now routes with every track available. Run IT6
-(the stepping on R17 with that change) was started; its figures are not in
-this record.
+congestion. The stepping now routes with every track available.
+
+The release run then finished the stepping on C17 (its second round read
+-7.098 ns, 76 nets over a limit) and signed it off with ``signoff run
+signoff/numbat_tm_it.toml --record``::
+
+    SIGNOFF FAIL numbat_tm-it (not signed off): 24 passed; failed: placement,
+      clocks, goals, record; open: antenna, slack, electrical
+
+The four failures are pending rows with nothing left under them: every
+added cell is within reach of a tap, the port skew (0.348 ns) and clock
+transition (137 ps) are met on the frozen tree, 1.65% of the cells were
+added, resized or moved (192, 705 and 230 of 68,419, with 182 diodes), and
+the run is recorded; those rows are removed. Hold is met at every corner in
+both modes with the stepping's 60 ps (worst +0.035 ns, shift at ff), and
+the frozen items, equivalence, DRC, LVS and IR drop (0.70%) pass. Open are
+setup (-7.098 ns on 1,367 endpoints), 473 pins over the 1.0 ns transition
+and 18 over capacitance at ss, all behind the detoured nets, and 2 antenna
+nets.
+
+IT6 ran the stepping with that change on R17 (``FLOW_VARIANT=it
+ECO_BASE=r17``, commit f0779e4). Its first round changed 789 cells and
+routed 2,156 nets again, its global route still ended congested
+(GRT-0115), and its extraction read::
+
+    round1/routed func_ss_100C_1v60     setup WNS   -7.852 ns  TNS   -179.752 ns  hold WNS    0.269 ns
+    round1/routed func_tt_025C_1v80     setup WNS    1.779 ns  TNS      0.000 ns  hold WNS    0.079 ns
+    round1/routed pins over a slew, capacitance or fanout limit: 651
+    Round 1: 59 changed nets routed at over twice their estimate
+    Round 1 routed: 99 nets over a limit, 158 endpoints worse than the base, hold met: 1
+
+The change took the total from -2,192 to -180 ns and the endpoints made
+worse than the base from 1,386 to 158, but the worst path has the same
+form: ``_53776_`` (o22ai_4, resized) in the search logic drives 0.809 pF
+at an 8.5 ns transition. Why the incremental global route of the
+stepping's session still reads the logic area as full, where the repair
+rounds' does not, was not found. IT6 was stopped after its first round.
 
 6. Not run
 ==========
@@ -222,9 +256,9 @@ this record.
 - No attempt was made on the chain's logic itself (the decision between
   ``drr_port1_address`` and ``u_head_mem``), which the placement and the
   repair rounds leave at 29 cells.
-- The stepping's second round on C17, its sign-off and the project checks
-  after it had not finished when this record was written, so release 1.0 is
-  not marked.
+- The project checks after the stepping's sign-off in the release run had
+  not all finished when this record was written, so release 1.0 is not
+  marked.
 
 Files: ``build/numbat_tm-r17/reports/5_4_repair/eco_*`` (the ECO's states,
 changes and paths), ``build/signoff/numbat_tm-r17`` (sign-off); none is

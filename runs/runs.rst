@@ -576,3 +576,13 @@ deciding runs follow the table.
      - --
      - 49%
      - ``route_r17.rst``
+   * - IT6
+     - stepping ECO with every track for the global route (commit f0779e4) on R17
+     - first round routed and extracted, then stopped: 651 pins over a limit, 59 changed nets at over twice their estimate
+     - -7.852
+     - -179.8
+     - 0.037
+     - congestion (GRT-0115)
+     - --
+     - 49%
+     - ``route_r17.rst``

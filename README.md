@@ -64,8 +64,11 @@ run's stepping (on C17's base, -7.13 ns after its first round): its global
 route held back 20% of met1 and met2 while it read the base's stored
 routes, found the logic area full and sent changed nets round it, one
 three-pin net through the south edge band at 0.58 pF. The stepping now
-routes with every track available, as the base's repair rounds do; that
-change has not yet been measured. The table
+routes with every track available, as the base's repair rounds do. On R17
+(run IT6) that took the total negative slack after the first round from
+-2,192 to -180 ns, but 59 changed nets still came out at over twice their
+estimate (the worst at 0.81 pF, -7.85 ns), and why the stepping's global
+route still reads the logic area as full is open. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
