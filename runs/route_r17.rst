@@ -256,9 +256,16 @@ rounds' does not, was not found. IT6 was stopped after its first round.
 - No attempt was made on the chain's logic itself (the decision between
   ``drr_port1_address`` and ``u_head_mem``), which the placement and the
   repair rounds leave at 29 cells.
-- The project checks after the stepping's sign-off in the release run had
-  not all finished when this record was written, so release 1.0 is not
-  marked.
+- Release 1.0 is not marked. The release run of commit 9dcda85 ended
+  with ``signoff: 15 passed, 2 failed`` after 7 hours 11 minutes: the
+  stepping's sign-off (above) and ``make multicast-latency`` (the listed
+  misses DR-45 and DR-46, copies 4 to 7 of the appended case at 16 to 20
+  against 15 to 18) failed; scan shift, the four-state reset check, the
+  floorplan check, the clock report of both revisions, the hold-buffer area
+  (256 buffers, 0.46% of the cell area against 8%), the failing cases and
+  the directed runs passed. The flow has changed since (R17's ECO and the
+  stepping's global route), so the release is to be made from a run of
+  the head.
 
 Files: ``build/numbat_tm-r17/reports/5_4_repair/eco_*`` (the ECO's states,
 changes and paths), ``build/signoff/numbat_tm-r17`` (sign-off); none is

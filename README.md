@@ -68,7 +68,10 @@ routes with every track available, as the base's repair rounds do. On R17
 (run IT6) that took the total negative slack after the first round from
 -2,192 to -180 ns, but 59 changed nets still came out at over twice their
 estimate (the worst at 0.81 pF, -7.85 ns), and why the stepping's global
-route still reads the logic area as full is open. The table
+route still reads the logic area as full is open. The release run's
+sign-off of the stepping on C17 met hold with 60 ps at every corner in both
+modes on 1.65% of the cells, and left setup, transition and capacitance
+open behind those nets, and 2 antenna nets. The table
 gives the specification's targets against the latest measured results and
 the run or commit that gave each (records in `runs/`).
 
@@ -98,7 +101,7 @@ the run or commit that gave each (records in `runs/`).
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R17 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C15: hold met at every corner in both modes, 1.66% of cells touched, routed clean; setup -3.08 ns at ss and 552 pins over a limit on its extraction (not signed off) | IT5, listed misses of IT1 stand |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C17: hold met at every corner in both modes (worst +0.035 ns), 1.65% of cells touched, hold buffers 0.46% of the cell area, taps, frozen items, equivalence, DRC, LVS pass; setup -7.10 ns at ss, 473 transition and 18 capacitance pins and 2 antenna nets over, behind changed nets that the global route sent round the logic area (not signed off) | IT-C17 (release run of commit 9dcda85), IT6 |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
@@ -148,7 +151,9 @@ hold-buffer area (`make hold-area`) and the multicast copy-k latency
 (`make multicast-latency`), each with its failing case, and the directed
 bench runs (`make directed-runs`). The stepping is built
 after the base revision's sign-off run, whose parasitics its ECO reads. It
-takes several hours.
+took 7 hours 11 minutes at 8 threads for commit 9dcda85 (run C17). Of its
+17 steps 15 passed, and the stepping's sign-off and the multicast latency
+check failed on listed misses.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make route-repair` and `make route-repair2` (the
