@@ -312,6 +312,10 @@ three-word ingress buffer is full, in the cases below.
 * A bank's overflow queue holds five or more freed nodes (section 7).
 * The initialization after a core reset is running.
 
+Each of these holds ends by itself. The head write buffer drains on port 0
+once the drop stage is empty, the free-list holds end as section 7 shows, and
+the initialization takes 512 cycles.
+
 A configuration or readback word holds the ingress until it finishes.
 FANOUT, HEAD and TAIL words first wait until the replication unit is empty,
 and LIMIT and ACTIVE words also until the drop stage is, so that they keep
@@ -735,9 +739,12 @@ of that bank, while the FIFO holds two nodes or fewer and the overflow queue
 is empty. Pops start this late so that freed nodes find room in the FIFO.
 Otherwise they gather in the overflow queue, which appends that write the bank
 in every cycle keep from being pushed, and copies stop being formed once it
-holds five. One pop per bank is in flight at a time, and the next one can be
-issued in the cycle in which the last one's word arrives, addressed by the
-next pointer in that word. Each bank therefore pops a node every two cycles,
+holds five. While copies are held for lack of ready nodes (the first hold
+listed below), a bank pops at any FIFO level. That hold reaches the pops a
+cycle late, through a register, so such a pop is issued with four nodes or
+fewer in the FIFO, and its word arrives with six or fewer. One pop per bank
+is in flight at a time, and the next one can be issued in the cycle in which
+the last one's word arrives, addressed by the next pointer in that word. Each bank therefore pops a node every two cycles,
 and both banks together supply one node per cycle for copies after a drain.
 
 A copy to a non-empty queue takes its node from the bank opposite the queue's
@@ -759,8 +766,34 @@ per cycle with the node pool full.
 
 Copies stop being formed while fewer than four nodes are ready in both banks
 together and free nodes still wait in memory, while four or more pointer
-writes are pending, or while an overflow queue holds five or more nodes. The free
-count (free nodes in both banks) is kept in a register. When it is zero, the
+writes are pending, or while an overflow queue holds five or more nodes. Each
+of these holds ends without a dequeue or a further copy, as the table below
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hold
+     - How it ends
+   * - Fewer than four ready nodes, nodes in memory
+     - Every bank with nodes in memory pops at any FIFO level, once its
+       overflow queue has moved into the FIFO, until four nodes are ready
+       or the lists are empty.
+   * - Four pending pointer writes
+     - With no copy formed, the drop stage writes no bank after two cycles,
+       and pending writes retire in cycles without a visit decision.
+   * - Five nodes in an overflow queue
+     - The queue moves a node into the FIFO in every cycle in which the FIFO
+       has room and takes no other node. The FIFO is never empty while the
+       queue holds a node. A full FIFO lets the queue push a node onto the
+       list in every cycle, because no append writes the bank.
+
+Decisions in adjacent cycles come only in bursts of bounded length
+(section 3.3), so every one of these holds meets cycles without a visit
+decision.
+
+The free count (free nodes in both banks) is kept in a register. When it is zero, the
 copy is dropped and its handle released (DR-20). Waiting for a node in that
 case could hang the block, for example when a rate-0 subscriber holds all
 1,024 nodes and the rate write that would drain it is queued behind the

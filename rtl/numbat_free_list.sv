@@ -171,6 +171,7 @@ module numbat_free_list
   logic [1:0]             memory_busy;
   logic [1:0]             overflow_high;
   logic [BANK_ADDR_W+1:0] bank_ready_count [2];
+  logic                   refill_wanted;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [BANK_ADDR_W-1:0] fifo_entry     [FIFO_DEPTH];
@@ -362,12 +363,15 @@ module numbat_free_list
     // word arrives, addressed by that word, so a bank pops every two cycles.
     // Pops start at two ready nodes, which leaves the FIFO room for freed
     // nodes. Otherwise these pile up in the overflow queue, where appends
-    // writing the bank every cycle keep them from being pushed.
+    // writing the bank every cycle keep them from being pushed. While the
+    // throttle waits for ready nodes, a bank pops at any FIFO level, because
+    // the wait can start with three nodes in one FIFO, and no allocation
+    // then brings that FIFO down to two.
     assign pop_head[bank]  = pop_stage2 ? popped.next : memory_head[bank];
     assign pop_issue[bank] = visit_quiet
                            & ~(quiet_read & (quiet_read_node[0] == 1'(bank)))
                            & ~(quiet_prefetch & (quiet_prefetch_node[0] == 1'(bank)))
-                           & (fifo_count <= 4'(FIFO_DEPTH - 6))
+                           & ((fifo_count <= 4'(FIFO_DEPTH - 6)) | refill_wanted)
                            & ~overflow_nonempty
                            & (memory_count != '0)
                            & ~pop_stage1;
@@ -390,6 +394,17 @@ module numbat_free_list
   assign throttle = nodes_short
                   | (pending_count >= 3'd4)
                   | (overflow_high != 2'b00);
+
+  // Registered to keep the count sums off the read enables of the link
+  // macros. A FIFO is then at four nodes or fewer when the pop is issued and
+  // at six or fewer when its word arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_wanted <= 1'b0;
+    end else begin
+      refill_wanted <= nodes_short;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Port 0 of the low halves
