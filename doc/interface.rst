@@ -69,6 +69,9 @@ are 0 during the core reset.
 ``drop_valid`` is 1 for exactly one cycle for each released handle, with the
 handle on ``drop_handle``. There is no ready. At most one handle is released
 per cycle. Releases leave in the order in which their copies were formed.
+``drop_handle`` has no reset and changes only at clock edges, so a core reset
+can clear ``drop_valid`` but never part of a released handle. Its value is
+defined only while ``drop_valid`` is 1.
 
 4. Ingress words
 ================
@@ -251,7 +254,9 @@ synchronously to its own clock.
 =============== =====================================================================
 Reset           Effect
 =============== =====================================================================
-``rst_n``       Clears every ``clk`` register. After release the block walks the
+``rst_n``       Clears every ``clk`` register that holds state or drives a control
+                output. The data outputs ``drop_handle`` and ``out_data`` have no
+                reset. After release the block walks the
                 memories for 512 cycles: every queue is emptied, every node is put
                 on the free lists, deficits and tokens are set to 0, and class
                 limits are set to 4,177,920. ``in_ready`` stays 0 until the walk

@@ -609,7 +609,6 @@ module numbat_enqueue
       s3_state        <= '0;
       s3_old_received <= '0;
       drop_valid      <= 1'b0;
-      drop_handle     <= '0;
     end else begin
       s3_valid          <= s2_copy_valid;
       s3_committed      <= commit;
@@ -620,8 +619,13 @@ module numbat_enqueue
       s3_state.received <= commit ? received_next : received;
       s3_old_received   <= received;
       drop_valid        <= s2_valid & (s2_copy.release_only | drop);
-      drop_handle       <= s2_copy.handle;
     end
+  end
+
+  // No reset on the handle, so that a reset asserted while a release is
+  // driven can clear drop_valid but never part of the handle
+  always_ff @(posedge clk) begin
+    drop_handle <= s2_copy.handle;
   end
 
   // ---------------------------------------------------------------------------
