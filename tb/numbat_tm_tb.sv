@@ -3613,6 +3613,79 @@ module numbat_tm_tb;
     check_settled_tables(pair);
   endtask
 
+  // ==========================================================================
+  // Test: free-list hang check
+  // ==========================================================================
+
+  // Quantum-0 subscribers hold the whole pool, and a few dequeues free 40
+  // nodes of the bank of even subscribers and 4 of the other bank. Appends
+  // then leave three ready nodes in one FIFO and none in the other, with
+  // nodes still on the list in memory, and every later copy must be formed.
+  task automatic test_free_hang_check();
+    localparam int LAST = NUM_SUBSCRIBERS - 1;
+    bit [31:0] status;
+    int freed;
+    int subscribers[$];
+
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++) begin
+      set_subscriber(s, 0, ALL_ONES_RATE);
+      model.tokens_ample[s] = 1;
+    end
+    flush_ingress();
+    step(2600);
+
+    // pool held by quantum-0 queues
+    for (int s = 0; s < LAST; s++)
+      void'(send(unicast_word(s, handle(), 64, 0, s)));
+    for (int i = 0; i < NUM_NODES - LAST; i++)
+      void'(send(unicast_word(LAST, handle(), 64, 0, i)));
+    flush_ingress();
+    step(20);
+    read_table(TABLE_STATUS, 0, status);
+    expect_true(status == 0, $sformatf("%0d free nodes with the pool held", status));
+
+    // 40 even and 4 odd queues dequeue their copy
+    freed = 0;
+    for (int s = 0; s < 80; s += 2) begin
+      write_config(TABLE_QUANTUM, s, 32767);
+      freed++;
+    end
+    for (int s = 1; s < 8; s += 2) begin
+      write_config(TABLE_QUANTUM, s, 32767);
+      freed++;
+    end
+    flush_ingress();
+    step(4000);
+    read_table(TABLE_STATUS, 0, status);
+    expect_true(status == freed, $sformatf("%0d free nodes after the dequeues, expected %0d", status, freed));
+
+    // appends that take five nodes of one bank and four of the other
+    for (int s = 9; s < 19; s += 2) begin
+      void'(send(unicast_word(s, handle(), 64, 0, 1)));
+      flush_ingress();
+      step(20);
+    end
+    for (int s = 80; s < 88; s += 2) begin
+      void'(send(unicast_word(s, handle(), 64, 0, 1)));
+      flush_ingress();
+      step(20);
+    end
+
+    // every copy formed and the ingress open again
+    for (int s = 19; s < 59; s += 2)
+      void'(send(unicast_word(s, handle(), 64, 0, 1)));
+    wait_taken(pushed_count - 1, 2000);
+    step(200);
+    read_table(TABLE_STATUS, 0, status);
+    expect_true(status == freed - 29, $sformatf("%0d free nodes after the appends, expected %0d", status, freed - 29));
+
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++) begin
+      write_config(TABLE_QUANTUM, s, 32767);
+      subscribers.push_back(s);
+    end
+    check_settled_tables(subscribers);
+  endtask
+
   // Waits until subscriber s has sent count copies, with zero-length copies
   // to an idle subscriber at the port in every cycle when feed is set
   task automatic wait_sent(int s, longint count, int idle_subscriber, bit feed, int timeout = 20000);
@@ -3683,6 +3756,7 @@ module numbat_tm_tb;
       "tail_readback": test_tail_readback();
       "queue_restart": test_queue_restart();
       "buffer_wrap":   test_buffer_wrap();
+      "free_hang_check": test_free_hang_check();
       default:         finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
