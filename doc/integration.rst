@@ -115,10 +115,12 @@ ingress cycles. The chip's software should bring the block up in this order:
 7. Start traffic.
 
 A core reset alone keeps the group, fan-out, quantum and rate words, but
-returns the class limits to 4,177,920, so step 3 must be repeated after it. To
-change a group while traffic runs, write its new member list into unused
-fan-out entries first and then write the group word, so that every descriptor
-sees either the old list or the new one.
+returns the class limits to 4,177,920, so step 3 must be repeated after it.
+Configuration words accepted but not yet performed when the reset is asserted
+are lost, so software writes again every configuration word that a readback has
+not confirmed. To change a group while traffic runs, write its new member list
+into unused fan-out entries first and then write the group word, so that every
+descriptor sees either the old list or the new one.
 
 6. Scan
 =======

@@ -99,7 +99,8 @@ Bits      Field   Meaning
 33:20     length  Copy length in bytes, 1 to 16,383
 35:34     class   Drop class, 0 to 3
 49:36     tag     Rewrite tag (unicast only, ignored for multicast)
-58:50     dest    Subscriber (unicast) or group in bits 57:50 (multicast)
+58:50     dest    Subscriber (unicast), or group in bits 57:50 with bit 58 ignored
+                  (multicast)
 61:59     --      Reserved
 63:62     type    0 or 1
 ========= ======= ===================================================================
@@ -127,7 +128,8 @@ when any of the following holds, checked when the copy is enqueued:
 A multicast descriptor to a group whose count is 0 forms no copy and releases
 its handle once. The occupancy of a queue is bytes received minus bytes sent,
 counted over copies enqueued and dequeued (section 5.3). An empty queue has an
-occupancy of 0. Dropped copies leave no trace in any table.
+occupancy of 0. Dropped copies leave no trace in any table. The node of a
+dequeued copy is free no later than the edge at which its copy word is taken.
 
 4.4 Configuration write
 -----------------------
@@ -204,12 +206,15 @@ alone. A RATE write takes the rate from value bits 15:0 and leaves the tokens
 alone. A LIMIT write takes value bits 21:0 and clamps it to 4,177,920, which is
 below 4 MiB minus the largest length, so that occupancy never wraps.
 
-A configuration write takes effect for every descriptor accepted after it. A
-readback request returns the value after every configuration write accepted
-before it. The state fields (deficit, tokens, head, tail, byte counts, free
-nodes, active and eligible) are sampled while traffic runs, so a readback of
-them returns some value that the field held between the request's acceptance
-and its response.
+A GROUP, FANOUT or LIMIT write takes effect for every descriptor accepted after
+it and for none accepted before it. A QUANTUM write applies from the
+subscriber's next quantum addition, and a RATE write from its next refill, once
+the words accepted before it are done. A refill already under way when a RATE
+write is performed may use either rate. A readback request returns the value
+after every configuration write accepted before it. The state fields (deficit,
+tokens, head, tail, byte counts, free nodes, active and eligible) are sampled
+while traffic runs, so a readback of them returns some value that the field
+held between the request's acceptance and its response.
 
 5.3 Scheduling
 --------------
@@ -257,7 +262,8 @@ Reset           Effect
                 limits are set to 4,177,920. ``in_ready`` stays 0 until the walk
                 has ended. Group words, fan-out words, quanta and rates are kept.
                 Copies in flight or queued are lost, and their handles are not
-                released.
+                released. Configuration writes accepted but not yet performed
+                are lost, and so are readbacks whose word has not left.
 ``ref_rst_n``   Clears the timebase. Traffic goes on. No token credit is given
                 for the time in reset, and credit resumes from the second timebase
                 sample after release.
@@ -287,9 +293,10 @@ Bits      Field      Meaning
 7.2 Readback word
 -----------------
 
-A readback word has the layout of the readback request with type 3, and bits
-31:0 hold the table word of section 5.2. Readback words leave in the order of
-their requests. Their order against copy words is not specified.
+A readback word has the layout of the readback request with type 3. Bits 47:32
+are 0, and bits 31:0 hold the table word of section 5.2. Readback words leave
+in the order of their requests. Their order against copy words is not
+specified.
 
 8. Figures
 ==========
