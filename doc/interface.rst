@@ -298,6 +298,16 @@ are 0, and bits 31:0 hold the table word of section 5.2. Readback words leave
 in the order of their requests. Their order against copy words is not
 specified.
 
+A readback waits until every word accepted before it is done. A FANOUT
+readback also waits until the replication unit is empty, HEAD, TAIL, LIMIT and
+ACTIVE readbacks until every earlier copy has passed the drop stage as well,
+and a HEAD readback until the head write buffer is empty (Numbat-TM
+specification, section 4.2). QUANTUM and RATE readbacks wait while the visit
+writes a subscriber back or reads the requested one, and a RATE readback also
+while the sweeper is about to read it. With ``out_ready`` held at 1, the
+readback word is then taken at the east edge within 7 cycles of the later of
+its acceptance and the end of its waits.
+
 8. Figures
 ==========
 

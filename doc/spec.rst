@@ -313,10 +313,11 @@ three-word ingress buffer is full, in the cases below.
 * The initialization after a core reset is running.
 
 A configuration or readback word holds the ingress until it finishes.
-FANOUT, HEAD and TAIL words first wait until the replication unit is empty,
-and LIMIT and ACTIVE words also until the drop stage is, so that they keep
-their order against the copies formed before them. In any other cycle one
-copy is formed, apart from the one cycle between copy 0
+FANOUT words first wait until the replication unit is empty, and HEAD, TAIL,
+LIMIT and ACTIVE words until every earlier copy has also passed the drop
+stage, so that they keep their order against the copies formed before them.
+A HEAD readback also waits until the head write buffer is empty (section 5.3).
+In any other cycle one copy is formed, apart from the one cycle between copy 0
 and copy 1 of a multicast descriptor that finds the copy queue empty.
 
 Copies to queues whose tail is in the only bank with free nodes are the
