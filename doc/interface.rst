@@ -255,9 +255,10 @@ Reset           Effect
                 memories for 512 cycles: every queue is emptied, every node is put
                 on the free lists, deficits and tokens are set to 0, and class
                 limits are set to 4,177,920. ``in_ready`` stays 0 until the walk
-                has ended. Group words, fan-out words, quanta and rates are kept.
-                Copies in flight or queued are lost, and their handles are not
-                released.
+                has ended. Group words, fan-out words, quanta and rates are kept,
+                whenever the reset is asserted. A configuration write still in
+                the ingress buffer is either applied whole or discarded. Copies
+                in flight or queued are lost, and their handles are not released.
 ``ref_rst_n``   Clears the timebase. Traffic goes on. No token credit is given
                 for the time in reset, and credit resumes from the second timebase
                 sample after release.

@@ -896,6 +896,47 @@ given below.
 The configuration that survives each case is summarized in the Numbat-TM
 interface specification, section 6.
 
+The core reset reaches the ``clk`` registers in two forms. The synchronizer's
+output (``core_rst_n``) clears the port registers, the free list, the search,
+the egress, the SRAM read tracking, the sweeper's timebase synchronizers and
+the enqueue apart from its first two stages as soon as ``rst_n`` falls. A
+third flip-flop after the synchronizer gives a copy (``core_edge_rst_n``) that
+asserts just after the first clock edge that sees the reset and is released
+one edge after ``core_rst_n``. The copy clears every register whose output
+reaches the port-0 controls (``csb0``, ``web0``, ``wmask0``, ``addr0`` and
+``din0``) of the four macros whose contents survive the reset, and it starts
+the initialization. The registers on the copy are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Registers on ``core_edge_rst_n``
+   * - Ingress
+     - Initialization walk, buffer count, group states and dispatch state.
+       ``in_ready`` stays on ``core_rst_n``.
+   * - Replication
+     - Every register.
+   * - Enqueue
+     - Stages 1 and 2, whose valid bits order the configuration accesses.
+   * - Visit
+     - Every register.
+   * - Sweeper
+     - Every register but the timebase synchronizers.
+
+The controls of the group, fan-out, quantum and rate macros therefore change
+only after a clock edge, and a reset never leaves a write there at a mixed
+address, mask and data (DR-71). The copy clears its registers through their
+clear pins, whose paths the timing analysis does not trace, so the ingress
+also holds off every table write while the copy is asserted, and no write
+reaches a kept word. The group read of an incoming multicast descriptor is
+enabled by the offered word without ``in_ready``, which keeps that port
+register off the group macro. A reset can still leave a mixed write in the
+head, tail or link macros. The initialization rewrites every head and tail
+word, and a link word is never read before it is written, so no such write
+survives.
+
 10. Scan
 ========
 
@@ -904,9 +945,11 @@ after placement. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 holds
 the ``ref_clk`` flip-flops, so no chain crosses a clock. No chain ends on the
 first stage of a synchronizer. In shift mode ``scan_mode`` and ``scan_en`` are
 1 and both clocks run at 20 MHz. ``scan_mode`` holds every asynchronous reset
-inactive, at the reset synchronizers, and ``scan_en`` drives the test enable
-of every clock gate, so the gates pass the clock during shift. In functional mode both test inputs are 0 and are set by case
-analysis in the constraints. The SRAMs are not on the chains.
+inactive, at the reset synchronizers and at the clock-edge copy of the core
+reset, and ``scan_en`` drives the test enable of every clock gate, so the
+gates pass the clock during shift. In functional mode both test inputs are 0
+and are set by case analysis in the constraints. The SRAMs are not on the
+chains.
 
 11. Floorplan and clocking
 ==========================

@@ -7,6 +7,7 @@ module numbat_enqueue
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   edge_rst_n,
   input  logic                   scan_en,
 
   input  logic                   walk_active,
@@ -313,8 +314,10 @@ module numbat_enqueue
   assign s0_same_as_s2 = s2_copy_valid & (s2_copy.dest == emit_copy.dest);
   assign s0_drain_hit  = drain_write & (buffer_subscriber[buffer_read_pointer] == emit_copy.dest);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The stage valids order configuration accesses at the ingress, so stages
+  // 1 and 2 take the clock-edge reset
+  always_ff @(posedge clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
       s1_valid          <= 1'b0;
       s1_copy           <= '0;
       s1_suppressed     <= 1'b0;
@@ -374,8 +377,8 @@ module numbat_enqueue
   // is compared a cycle early to keep it off the allocation path
   assign s2_match_next     = s2_copy_valid & (s2_copy.dest == s1_copy.dest);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
       s2_valid          <= 1'b0;
       s2_copy           <= '0;
       s2_active_base    <= 1'b0;

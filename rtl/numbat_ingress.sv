@@ -7,6 +7,7 @@ module numbat_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    edge_rst_n,
 
   // West edge
   input  logic                    in_valid,
@@ -59,8 +60,8 @@ module numbat_ingress
   // ---------------------------------------------------------------------------
   // Memory initialization walk
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
       walk_active <= 1'b1;
       walk_index  <= '0;
     end else if (walk_active) begin
@@ -84,7 +85,7 @@ module numbat_ingress
   logic [1:0]   count_next;
   logic         push;
   logic         pop;
-  logic         accept_multicast;
+  logic         offer_read;
   logic         accept_read;
   logic         head_reread;
   logic         group_write_pending;
@@ -120,8 +121,11 @@ module numbat_ingress
   assign head_reread      = head_valid
                           & (head.kind == KIND_MULTICAST)
                           & (entry_state[0] == GROUP_NONE);
-  assign accept_multicast = push & (incoming.kind == KIND_MULTICAST);
-  assign accept_read      = accept_multicast & ~group_write_pending & ~head_reread & ~group_local_access;
+  // The group read is issued for an offered word whether or not it is
+  // taken. That keeps in_ready, which a reset clears at once, off the macro.
+  assign offer_read  = in_valid & (incoming.kind == KIND_MULTICAST)
+                     & ~group_write_pending & ~head_reread & ~group_local_access;
+  assign accept_read = offer_read & in_ready;
 
   assign head_group_ready = (entry_state[0] == GROUP_ARRIVED) | (entry_state[0] == GROUP_VALID);
   assign head_group       = (entry_state[0] == GROUP_ARRIVED)
@@ -176,13 +180,12 @@ module numbat_ingress
   assign kept       = count - 2'(pop);
   assign count_next = kept + 2'(push);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
       for (int index = 0; index < ENTRIES; index++) begin
         entry_state[index] <= GROUP_NONE;
       end
-      count    <= '0;
-      in_ready <= 1'b0;
+      count <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
         if (pop & (index < ENTRIES - 1)) begin
@@ -194,7 +197,14 @@ module numbat_ingress
           entry_state[index] <= state_now[ENTRIES];
         end
       end
-      count    <= count_next;
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= ~(walk_active & (walk_index != '1)) & (count_next != 2'd3);
     end
   end
@@ -294,8 +304,8 @@ module numbat_ingress
   assign group_local_access = idle_command & index_valid & local_group;
   assign group_write_now    = group_local_access & is_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge edge_rst_n) begin
+    if (!edge_rst_n) begin
       access_state      <= ACCESS_IDLE;
       group_read_stage1 <= 1'b0;
       group_read_stage2 <= 1'b0;
@@ -335,7 +345,9 @@ module numbat_ingress
     end
   end
 
-  assign access_write = is_write;
+  // No table is written while the clock-edge reset is asserted. It clears
+  // the write selects through their clear pins, which timing does not trace.
+  assign access_write = is_write & edge_rst_n;
   assign access_table = command.table_id;
   assign access_index = command.index;
   assign access_value = command.value;
@@ -351,8 +363,8 @@ module numbat_ingress
   // ---------------------------------------------------------------------------
   // Group memory port 0
   // ---------------------------------------------------------------------------
-  assign group_port0_enable = accept_read | head_reread | group_local_access;
-  assign group_port0_write  = group_write_now;
+  assign group_port0_enable = offer_read | head_reread | group_local_access;
+  assign group_port0_write  = group_write_now & edge_rst_n;
   assign group_port0_mask   = 4'b1111;
   assign group_port0_data   = {4'b0, command.value[27:0]};
 

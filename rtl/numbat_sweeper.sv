@@ -7,6 +7,7 @@ module numbat_sweeper
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   crossing_rst_n,
   input  logic                   scan_en,
 
   input  logic                   walk_active,
@@ -72,10 +73,11 @@ module numbat_sweeper
   logic              running_sync;
   logic [TIME_W-1:0] count_binary;
 
+  // The synchronizers keep the asynchronous core reset
   for (genvar index = 0; index < TIME_W; index++) begin : g_gray_sync
     numbat_sync u_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (crossing_rst_n),
       .d     (count_gray[index]),
       .q     (gray_sync[index])
     );
@@ -83,7 +85,7 @@ module numbat_sweeper
 
   numbat_sync u_running_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (crossing_rst_n),
     .d     (running),
     .q     (running_sync)
   );

@@ -32,21 +32,27 @@ module numbat_tm
   // ---------------------------------------------------------------------------
   // Resets and timebase
   // ---------------------------------------------------------------------------
+  // Units whose registers reach the port-0 controls of the group, fan-out,
+  // quantum and rate macros take core_edge_rst_n, which asserts just after a
+  // clock edge, so a reset never changes those controls inside a setup window
   logic core_rst_n;
+  logic core_edge_rst_n;
   logic timebase_rst_n;
 
   numbat_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .rst_edge_n (core_edge_rst_n)
   );
 
   numbat_reset_sync u_ref_reset (
     .clk        (ref_clk),
     .rst_n      (ref_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (timebase_rst_n)
+    .rst_sync_n (timebase_rst_n),
+    .rst_edge_n ()
   );
 
   logic [TIME_W-1:0] count_gray;
@@ -467,6 +473,7 @@ module numbat_tm
   numbat_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .edge_rst_n          (core_edge_rst_n),
     .in_valid            (in_valid),
     .in_data             (in_data),
     .in_ready            (in_ready),
@@ -501,7 +508,7 @@ module numbat_tm
 
   numbat_replication u_replication (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_edge_rst_n),
     .scan_en              (scan_en),
     .head_valid           (head_valid),
     .head_word            (head_word),
@@ -535,6 +542,7 @@ module numbat_tm
   numbat_enqueue u_enqueue (
     .clk                         (clk),
     .rst_n                       (core_rst_n),
+    .edge_rst_n                  (core_edge_rst_n),
     .scan_en                     (scan_en),
     .walk_active                 (walk_active),
     .walk_index                  (walk_index),
@@ -729,7 +737,7 @@ module numbat_tm
 
   numbat_visit u_visit (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_edge_rst_n),
     .walk_active             (walk_active),
     .walk_index              (walk_index),
     .pick_valid              (pick_valid),
@@ -834,7 +842,8 @@ module numbat_tm
 
   numbat_sweeper u_sweeper (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (core_edge_rst_n),
+    .crossing_rst_n         (core_rst_n),
     .scan_en                (scan_en),
     .walk_active            (walk_active),
     .walk_index             (walk_index),
