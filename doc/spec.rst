@@ -180,12 +180,16 @@ which is the slot that the buffer reader's prefetch schedule is built on, so
 with ``out_ready`` at 1 their copy words leave at most one every two cycles.
 Copies of one packet may leave in consecutive cycles, because the buffer
 reader's prefetch for the first of them already covers the packet (DR-06). A
-decision is therefore also taken in the cycle after a dequeue (a burst) when
-the first ready subscriber came through the idle bypass, its copy is still
-the only one in its queue and has the packet handle of the copy just
-dequeued, and no running copy is registered. A burst reads no link word, is
-at most seven decisions long, and is not taken while a sweep has run for
-2,048 cycles or more (section 8). A change of subscriber costs no dequeue slot
+decision is therefore also taken in the cycle after a decision (a burst) when
+the first ready subscriber came through the idle bypass with the copy that
+the enqueue handed over, that copy has the packet handle of the copy decided
+in the last cycle, and no running copy can be taken (none is registered, or
+the running subscriber was promoted at the last decision with a copy that
+did not fit). A visit whose handed-over copy is followed in the visit stages
+by another copy of the same packet ends with that copy, even when later
+copies have joined its queue, so a burst reads no link word. A burst lasts as
+long as copies of the packet arrive, and none is taken while a sweep has run
+for 2,048 cycles or more (section 8). A change of subscriber costs no dequeue slot
 (DR-17). A visit that dequeues nothing costs one cycle. A quantum of 0 adds
 nothing, so a subscriber with a quantum of 0 dequeues only while the deficit
 kept from earlier visits covers its copies.
@@ -211,11 +215,16 @@ stays held, and it enters the first-word stage with its quantum already
 added, behind a subscriber that enters from the table stage in the same
 cycle, so the round-robin order is kept. Its next visit starts from its next
 link word about four cycles later, which keeps one dequeue every two cycles
-with two to four backlogged subscribers whose visits end on their deficit.
-Where a visit ends on a copy that does not fit while the only other
-subscriber has one copy per visit, the requeued subscriber is ready a cycle
-late, and two such subscribers get 421.0 to 471.5 dequeues per 1,000 cycles
-in ``test=drr`` (DR-47, listed). A refill for a requeued subscriber
+with three or four backlogged subscribers. When no other subscriber stands
+between the table stage and the ready entries, the requeued subscriber skips
+the first-word stage. A visit that ends on a copy that does not fit already
+holds that copy's link word and enters the first ready entry with it in the
+same decision. A visit that ends on its last dequeue reads its next node in
+the cycle in which it leaves, if the search offered no other subscriber in
+the cycle before, and that word reaches a ready entry two cycles later. Each
+of two backlogged subscribers is then ready when the other's visit ends, so
+they get one dequeue every two cycles whatever their quanta and copy
+lengths (DR-47). A refill for a requeued subscriber
 stays in the mailbox until its next visit takes it.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
@@ -268,14 +277,17 @@ k    11 + k      11 + k
 7    18          18
 ==== =========== ================================
 
-A burst covers copies 1 to 7 of an 8-member group. In a larger group the
-eighth consecutive decision waits one cycle, so later copies leave up to one
-edge later per seven copies. Two cases miss the bound and are listed. A
-16-member group refuses the idle bypass of copy 14 while the burst waits, and
-that copy leaves at edge 28 against 25 (DR-46). A burst also ends at a member
-whose queue holds a second copy or whose quantum is below the copy length:
-with a later copy to member 4 of an 8-member group, copies 4 to 7 leave at
-edges 16, 18, 19 and 20 against 15 to 18 (DR-45).
+A burst covers copies 1 onwards of a group of any size, so copy 511 of a
+512-member group leaves at edge 522 (DR-46). A member whose queue gets a later
+copy before its group copy is decided, a member named twice and a member
+whose quantum is below the copy length keep the burst going for the members
+behind them (DR-45). The second copy to a member named twice joins a queue
+that is not empty, and a copy above its member's quantum waits for later
+visits, so the bound does not apply to those two copies. Each copy's pick
+reads the shaper table, so a burst holds off the sweeper's reads for its
+length. When the visit has used that port for more than 1,024 cycles of one
+sweep, the sweep passes 2,048 cycles, no burst is taken until it ends, and
+copies after the first leave one every two cycles.
 
 4. Throughput
 =============
@@ -291,9 +303,9 @@ The enqueue forms one copy per cycle, 79 M copies/s, twice the dequeue rate.
 The dequeue rate holds while a ready subscriber exists at every decision,
 every quantum is at least the largest copy, and the egress FIFO has room. With
 one backlogged subscriber the visit goes on in place, and with two to four the
-requeue of section 3.3 brings each one back within four cycles, so the rate
-does not depend on the number of backlogged subscribers (DR-28), apart from
-the two-subscriber case of DR-47.
+requeue of section 3.3 brings each one back in time for its next decision,
+so the rate does not depend on the number of backlogged subscribers (DR-28,
+DR-47).
 Without the same-slot change of section 3.3, a visit that ends on its deficit
 would leave one slot unused. With 64-byte copies and a quantum of 100 a visit
 dequeues 100 / 64 = 1.5625 copies on average, so the rate would fall to
@@ -789,8 +801,8 @@ Credit per sweep at 20 Gb/s  32,410 bytes
 The sweeper visits the subscribers in order, reading at most one every two
 cycles on port 1 of the shaper table. Its reads yield to the visit's, so a
 sweep takes 1,024 cycles when the visit does not use the port and longer when
-it does. Bursts of decisions (section 3.3) can take the port for up to eight
-cycles in nine, so while a sweep has run for 2,048 cycles or more the visit
+it does. Bursts of decisions (section 3.3) take the port in every cycle of a
+group's copies, so while a sweep has run for 2,048 cycles or more the visit
 takes no bursts. A refill also waits while the one-entry mailbox holds the
 refill of a subscriber that stands in a ready stage behind a long visit, and
 this case can stretch a sweep past the 1,024 ticks (3,236 cycles) that a

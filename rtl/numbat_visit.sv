@@ -147,6 +147,7 @@ module numbat_visit
     logic [TOKEN_W-1:0]   tokens;
     logic                 dequeued;
     logic                 only_copy;
+    logic                 bypassed;
     logic [HANDLE_W-1:0]  handle;
   } context_t;
 
@@ -396,16 +397,17 @@ module numbat_visit
 
   // No decision in the cycle after a decision, which leaves every other
   // cycle to pops, retires and configuration writes. The exception is a
-  // burst: the only copy of a subscriber taken over from the enqueue, with
-  // the packet handle of the copy dequeued in the last cycle, whose data the
-  // buffer reader has already prefetched. A burst is at most seven
-  // decisions long and stops while a sweep runs late.
+  // burst: the copy that the enqueue handed over with its subscriber, with
+  // the packet handle of the copy decided in the last cycle, whose data the
+  // buffer reader has already prefetched. A burst lasts as long as the
+  // packet's copies arrive, and none is taken while a sweep runs late.
   logic          decided_last;
-  logic [2:0]    burst_count;
+  logic          run_unfit;
   logic          promotes_last;
+  logic          promotes_handed;
+  logic          copy_only;
   logic          burst_armed;
   logic          burst;
-  logic          takes_last;
   logic          same_packet_next;
   context_t      ready_next;
 
@@ -414,26 +416,31 @@ module numbat_visit
   // left to the fix-up, as for every decision on a last node.
   assign promotes_last = ~run_word_ok & next_ok & ready_context[0].only_copy;
 
-  // The handle compare is made a cycle ahead, between the copy that this
-  // decision dequeues and the context that the promotion moves up
-  assign takes_last       = promotes_last & fit_next;
+  // The first ready word is the copy handed over by the enqueue, and no
+  // running copy can be taken: there is none, or it was promoted at the
+  // last decision without fitting its deficit. When the next context holds
+  // a copy of the same packet, the visit ends with this copy, so the
+  // decision reads no link word and copies appended behind it wait for the
+  // next visit. The handle compare is made a cycle ahead.
+  assign promotes_handed  = next_ok & ready_context[0].bypassed & (~run_word_ok | run_unfit);
   assign ready_next       = ready_valid[1] ? ready_context[1] : flight_context;
-  assign same_packet_next = (ready_valid[1] | flight_valid) & ready_next.only_copy
+  assign same_packet_next = (ready_valid[1] | flight_valid) & ready_next.bypassed
                           & (ready_next.handle == ready_context[0].handle);
+  assign copy_only        = promotes_handed & same_packet_next;
 
-  assign burst = burst_armed & promotes_last & (burst_count != 3'd7) & ~sweep_late;
+  assign burst = burst_armed & promotes_handed & ~sweep_late;
 
   assign decide = egress_ready & (~decided_last | burst) & ~run_blocking & (run_word_ok | next_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decided_last <= 1'b0;
+      run_unfit    <= 1'b0;
       burst_armed  <= 1'b0;
-      burst_count  <= '0;
     end else begin
       decided_last <= decide;
-      burst_armed  <= decide & takes_last & same_packet_next;
-      burst_count  <= (decide & decided_last) ? burst_count + 1'b1 : 3'd0;
+      run_unfit    <= promote & ~fit_next;
+      burst_armed  <= decide & copy_only;
     end
   end
 
@@ -498,7 +505,20 @@ module numbat_visit
     requeue_context.tokens    = run_tokens_now;
     requeue_context.dequeued  = 1'b0;
     requeue_context.only_copy = 1'b0;
+    requeue_context.bypassed  = 1'b0;
   end
+
+  // A visit that ends on a copy that does not fit already holds that copy's
+  // link word. With no other subscriber between the table stage and the
+  // ready entries, it goes straight to the first ready entry with that word
+  // and can start its next visit at the next decision. Through the
+  // first-word stage it would come back a decision late behind a one-copy
+  // visit of the other subscriber.
+  logic            requeue_ready;
+  logic [NODE_W:0] run_fold;
+
+  assign requeue_ready = requeue & run_ends & ~wait_valid & ~link_valid[0] & ~link_valid[1]
+                       & ~flight_valid & ~ready_valid[1];
 
   // A fully spent deficit ends the visit, unless the subscriber is alone,
   // in which case its next node is read for a visit in place
@@ -522,7 +542,7 @@ module numbat_visit
       out_word    = next_word_now;
       out_context = ready_context[0];
       out_next    = next_next;
-      continues   = next_next[NODE_W] & next_keeps_tokens & (~next_spends_deficit | next_alone);
+      continues   = next_next[NODE_W] & next_keeps_tokens & (~next_spends_deficit | next_alone) & ~copy_only;
       conflict    = next_conflict;
     end
   end
@@ -553,11 +573,25 @@ module numbat_visit
   logic [NODE_W-1:0] link_head;
   logic [1:0]        ready_count;
 
+  // A visit that ended on its last dequeue with copies left holds its next
+  // node. When it is requeued with no subscriber between the table stage
+  // and the flight stage, that node is read in the cycle in which it
+  // leaves, and the word reaches a ready entry two cycles later. The search
+  // is taken a cycle old here, to keep it off the link address.
+  logic requeue_read;
+  logic requeue_flight;
+
+  assign requeue_read   = run_valid & run_done & ~run_emptied & search_empty_last & ~pick_held
+                        & ~wait_valid & ~link_valid[0] & ~link_valid[1]
+                        & ((ready_count + 2'(flight_valid)) <= 2'd1)
+                        & ~(pointer_candidate & (pointer_candidate_node == run_context.node));
+  assign requeue_flight = requeue_read & ~decide & ~run_tokens_now[TOKEN_W-1] & (run_tokens_now != '0);
+
   assign decision_read = dequeue & continues & ~conflict;
   assign retry_read    = run_valid & ~run_done & (run_state == WORD_NONE)
                        & ~(pointer_candidate & (pointer_candidate_node == run_context.node));
 
-  assign link_read      = decide ? decision_read : retry_read;
+  assign link_read      = decide ? decision_read : (retry_read | requeue_read);
   assign link_read_node = decide ? out_next[NODE_W-1:0] : run_context.node;
 
   // A pointer write to the head node in the same cycle is deferred by the
@@ -566,7 +600,7 @@ module numbat_visit
   // entry, so a third word may then be read.
   logic frees_ready;
 
-  assign frees_ready = decide & ~run_word_ok & next_ok;
+  assign frees_ready = decide & next_ok & (~run_word_ok | run_unfit);
   assign link_head   = link_now[0].node;
   assign ready_count = 2'(ready_valid[0]) + 2'(ready_valid[1]);
   assign link_wanted = link_valid[0] & (((ready_count + 2'(flight_valid)) <= 2'd1)
@@ -574,7 +608,7 @@ module numbat_visit
 
   // The prefetch yields the bank to the running visit's read
   assign link_issue       = link_wanted & ~(link_read & (link_read_node[0] == link_head[0]));
-  assign link_issue_early = link_wanted & (~decide | promotes_last)
+  assign link_issue_early = link_wanted & (~decide | promotes_last | copy_only)
                           & ~(retry_read & (run_context.node[0] == link_head[0]));
 
   assign prefetch_read      = link_issue;
@@ -582,7 +616,7 @@ module numbat_visit
   assign link_quiet         = ~decide;
 
   // Reads that a quiet cycle can carry, from early signals
-  assign quiet_read          = retry_read;
+  assign quiet_read          = retry_read | requeue_read;
   assign quiet_read_node     = run_context.node;
   assign quiet_prefetch      = link_wanted;
   assign quiet_prefetch_node = link_head;
@@ -782,6 +816,7 @@ module numbat_visit
     fresh_context.tokens     = shaper_read_word.tokens;
     fresh_context.dequeued   = 1'b0;
     fresh_context.only_copy  = fresh_bypass & fresh_only_copy;
+    fresh_context.bypassed   = fresh_bypass;
     fresh_context.handle     = fresh_handle;
     for (int slot = 0; slot < 2; slot++) begin
       slot_now[slot] = link_fresh[slot] ? fresh_context : link_context[slot];
@@ -810,7 +845,8 @@ module numbat_visit
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_arrival
     assign wait_slot[slot]    = wait_valid & (link_kept == 2'(slot));
-    assign requeue_slot[slot] = requeue & ((link_kept + 2'(wait_valid)) == 2'(slot));
+    assign requeue_slot[slot] = requeue & ~requeue_ready & ~requeue_flight
+                              & ((link_kept + 2'(wait_valid)) == 2'(slot));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -867,7 +903,7 @@ module numbat_visit
         end
       end
 
-      flight_valid <= link_issue;
+      flight_valid <= link_issue | requeue_flight;
     end
   end
 
@@ -877,6 +913,8 @@ module numbat_visit
   always_ff @(posedge clk) begin
     if (link_issue) begin
       flight_context <= held_update(link_now[0]);
+    end else if (requeue_flight) begin
+      flight_context <= requeue_context;
     end
   end
 
@@ -943,6 +981,16 @@ module numbat_visit
           ready_state[1]   <= WORD_ARRIVED;
         end
       end
+
+      // Requeued with its word, into the entry that the decision leaves free
+      if (requeue_ready) begin
+        ready_valid[0]          <= 1'b1;
+        ready_context[0]        <= requeue_context;
+        ready_state[0]          <= WORD_HELD;
+        ready_word[0]           <= run_word_now;
+        ready_word[0].low.valid <= run_fold[NODE_W];
+        ready_word[0].low.next  <= run_fold[NODE_W-1:0];
+      end
     end
   end
 
@@ -950,7 +998,6 @@ module numbat_visit
   // Running visit
   // ---------------------------------------------------------------------------
   context_t        run_after;
-  logic [NODE_W:0] run_fold;
   logic            run_leaves;
 
   assign run_fold = landed(run_context.node, {run_word_now.low.valid, run_word_now.low.next},
@@ -976,6 +1023,7 @@ module numbat_visit
     run_dequeued.tokens     = run_tokens_after[TOKEN_W-1:0];
     run_dequeued.dequeued   = 1'b1;
     run_dequeued.only_copy  = 1'b0;
+    run_dequeued.bypassed   = 1'b0;
     next_dequeued           = ready_context[0];
     next_dequeued.node      = next_next[NODE_W-1:0];
     next_dequeued.sent      = ready_context[0].sent + BYTES_W'(next_length);
@@ -983,6 +1031,7 @@ module numbat_visit
     next_dequeued.tokens    = next_tokens_after[TOKEN_W-1:0];
     next_dequeued.dequeued  = 1'b1;
     next_dequeued.only_copy = 1'b0;
+    next_dequeued.bypassed  = 1'b0;
   end
 
   assign run_after = fit_run ? run_dequeued : next_dequeued;
@@ -1084,7 +1133,7 @@ module numbat_visit
       closing_requeue <= 1'b0;
     end else begin
       closing_valid   <= run_leaves;
-      closing_requeue <= requeue;
+      closing_requeue <= requeue | requeue_flight;
     end
   end
 
