@@ -220,12 +220,12 @@ between the table stage and the ready entries, the requeued subscriber skips
 the first-word stage. A visit that ends on a copy that does not fit already
 holds that copy's link word and enters the first ready entry with it in the
 same decision. A visit that ends on its last dequeue reads its next node in
-the cycle in which it leaves, if the search offered no other subscriber in
-the cycle before, and that word reaches a ready entry two cycles later. Each
-of two backlogged subscribers is then ready when the other's visit ends, so
-they get one dequeue every two cycles whatever their quanta and copy
-lengths (DR-47). A refill for a requeued subscriber
-stays in the mailbox until its next visit takes it.
+the cycle in which it leaves, as a first-word read, if the search offered no
+other subscriber in the cycle before, and that word reaches a ready entry two
+cycles later. Each of two backlogged subscribers is then ready when the
+other's visit ends, so they get one dequeue every two cycles whatever their
+quanta and copy lengths (DR-47). A refill for a requeued subscriber stays in
+the mailbox until its next visit takes it.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
 a subscriber that it makes active, and that is eligible, straight to the pick
@@ -444,7 +444,8 @@ cycles, while nothing else runs.
    * - link, low and high
      - 1
      - First-word read of a picked subscriber, in a bank that the visit does
-       not read in that cycle
+       not read in that cycle, or of a requeued subscriber's next node in a
+       cycle without a decision (section 3.3)
      - 2
      - one per visit
    * - link, low

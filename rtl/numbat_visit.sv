@@ -577,14 +577,15 @@ module numbat_visit
   // node. When it is requeued with no subscriber between the table stage
   // and the flight stage, that node is read in the cycle in which it
   // leaves, and the word reaches a ready entry two cycles later. The search
-  // is taken a cycle old here, to keep it off the link address.
+  // is taken a cycle old here, to keep it off the link address. Like a
+  // first-word read, this read sends a pointer write to the same node to
+  // the pending store.
   logic requeue_read;
   logic requeue_flight;
 
   assign requeue_read   = run_valid & run_done & ~run_emptied & search_empty_last & ~pick_held
                         & ~wait_valid & ~link_valid[0] & ~link_valid[1]
-                        & ((ready_count + 2'(flight_valid)) <= 2'd1)
-                        & ~(pointer_candidate & (pointer_candidate_node == run_context.node));
+                        & ((ready_count + 2'(flight_valid)) <= 2'd1);
   assign requeue_flight = requeue_read & ~decide & ~run_tokens_now[TOKEN_W-1] & (run_tokens_now != '0);
 
   assign decision_read = dequeue & continues & ~conflict;
@@ -616,10 +617,10 @@ module numbat_visit
   assign link_quiet         = ~decide;
 
   // Reads that a quiet cycle can carry, from early signals
-  assign quiet_read          = retry_read | requeue_read;
+  assign quiet_read          = retry_read;
   assign quiet_read_node     = run_context.node;
-  assign quiet_prefetch      = link_wanted;
-  assign quiet_prefetch_node = link_head;
+  assign quiet_prefetch      = link_wanted | requeue_read;
+  assign quiet_prefetch_node = link_valid[0] ? link_head : run_context.node;
 
   // ---------------------------------------------------------------------------
   // Pick stage
