@@ -223,9 +223,9 @@ same decision. A visit that ends on its last dequeue reads its next node in
 the cycle in which it leaves, as a first-word read, if the search offered no
 other subscriber in the cycle before, and that word reaches a ready entry two
 cycles later. Each of two backlogged subscribers is then ready when the
-other's visit ends, so they get one dequeue every two cycles whatever their
-quanta and copy lengths (DR-47). A refill for a requeued subscriber stays in
-the mailbox until its next visit takes it.
+other's visit ends, so they get one dequeue every two cycles (DR-47). A
+refill for a requeued subscriber stays in the mailbox until its next visit
+takes it.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
 a subscriber that it makes active, and that is eligible, straight to the pick
