@@ -145,6 +145,7 @@ scan-shift-case: $(SCAN_NETLIST) tb/numbat_scan_tb.v scripts/scan_shift.py tests
 MULTICAST_DIR  = $(BUILD_DIR)/multicast_latency
 
 # Copy k of a multicast group against the 11 + k bound, from test=multicast
+# and test=multicast_groups
 multicast-latency: scripts/multicast_latency.sh tb/numbat_tm_tb.sv model/numbat_model_pkg.sv $(VERILOG_FILES)
 	mkdir -p $(MULTICAST_DIR)
 	OUT=$(MULTICAST_DIR) scripts/multicast_latency.sh 2>&1 | tee $(MULTICAST_DIR).log

@@ -2,12 +2,12 @@
 # =============================================================================
 # multicast_latency.sh  Multicast copy latency against the 11 + k bound
 # =============================================================================
-# With a log argument only that log is read, so a saved case can be checked.
+# With log arguments only those logs are read, so a saved case can be checked.
 set -euo pipefail
 
-log=${1:-}
+logs=("$@")
 
-if [[ -z $log ]]; then
+if [[ ${#logs[@]} -eq 0 ]]; then
     out=${OUT:-build/multicast_latency}
     mkdir -p "$out"
 
@@ -34,16 +34,22 @@ print(b["top"], d["clocks"][0]["period_ns"], " ".join(d["files"] + b["files"]))'
         -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" -Mdir "$out/obj" -o bench \
         "$out"/sky130_sram_*.v "$out/cells.v" $sources > "$out/build.log" 2>&1 \
         || { tail -20 "$out/build.log"; echo "MULTICAST LATENCY FAIL: the bench does not build"; exit 1; }
-    log=$out/multicast.log
-    "$out/obj/bench" +test=multicast +period_ns="$period" > "$log" 2>&1 || true
-    grep -E '^BENCH (PASS|FAIL)' "$log" || echo "run ended without a verdict"
+    for run in multicast multicast_groups; do
+        log=$out/$run.log
+        "$out/obj/bench" +test="$run" +period_ns="$period" > "$log" 2>&1 || true
+        echo "$run: $(grep -E '^BENCH (PASS|FAIL)' "$log" || echo 'run ended without a verdict')"
+        logs+=("$log")
+    done
 fi
 
-[[ -r $log ]] || { echo "MULTICAST LATENCY FAIL: cannot read $log"; exit 1; }
+for log in "${logs[@]}"; do
+    [[ -r $log ]] || { echo "MULTICAST LATENCY FAIL: cannot read $log"; exit 1; }
+done
 
 # Copy k must leave within 11 + k edges behind every kind of predecessor,
 # when a later copy joins one member's queue, when the group names a member
-# twice or holds a member with a short quantum, and in a 16-member group.
+# twice or holds a member with a short quantum, and in groups of 8 to 100
+# members.
 awk '
 function judge(label, k, figure,    bound, margin) {
     bound = 11 + k
@@ -77,6 +83,15 @@ END {
     for (i = 1; i <= 7; i++) judge("short quantum", short[i], sprintf("multicast_short_quantum_copy%d_latency_cycles", short[i]))
     for (k = 0; k < 16; k++) judge("16 members", k, sprintf("multicast_group16_copy%d_latency_cycles", k))
 
+    # Groups of distinct members with the largest quantum, and a group whose
+    # entry 6 names the member of entry 4, which leaves copy 6 unjudged
+    split("8 12 15 16 24 32 64 100", sizes, " ")
+    for (i = 1; i <= 8; i++)
+        for (k = 0; k < sizes[i]; k++)
+            judge(sprintf("group of %d", sizes[i]), k, sprintf("multicast_members%d_copy%d_latency_cycles", sizes[i], k))
+    split("0 1 2 3 4 5 7", twice, " ")
+    for (i = 1; i <= 7; i++) judge("named twice", twice[i], sprintf("multicast_member_twice_copy%d_latency_cycles", twice[i]))
+
     # A later copy to member m accepted d cycles after the group: the worst
     # case of copy k over 8 members and 11 delays, and how many missed
     printf "\n%-14s %2s %9s %6s %7s  %-7s %s\n", "Appended", "k", "Worst", "Bound", "Margin", "Result", "Missed of 88 (worst at)"
@@ -109,4 +124,4 @@ END {
             status = 1
     }
     exit status
-}' "$log" && echo "MULTICAST LATENCY PASS" || { echo "MULTICAST LATENCY FAIL"; exit 1; }
+}' "${logs[@]}" && echo "MULTICAST LATENCY PASS" || { echo "MULTICAST LATENCY FAIL"; exit 1; }

@@ -476,6 +476,220 @@ module numbat_tm_tb;
   endfunction
 
   // ==========================================================================
+  // Test: multicast groups of many members
+  // ==========================================================================
+
+  // One descriptor to each group, with the scheduler idle. Every member is
+  // empty and eligible, with the largest quantum and saturated tokens, and
+  // no subscriber serves two groups. Each copy is printed against 11 + k,
+  // and the run fails after the last group when any copy was late.
+  task automatic test_multicast_groups();
+    localparam int TWICE_GROUP = 8;
+    localparam int TWICE_FIRST = 300;
+    int sizes[8]   = '{8, 12, 15, 16, 24, 32, 64, 100};
+    int lengths[8] = '{64, 1463, 64, 700, 1463, 64, 1000, 64};
+    int firsts[8];
+    int members[$];
+    int entry;
+    int late;
+    int late_in_group;
+    int left;
+    int h;
+    int s;
+    int k;
+    bit named_before;
+    longint index;
+    longint accepted;
+    longint latency;
+    longint last_out;
+    longint start;
+    bit [31:0] value;
+
+    // groups, fan-out entry e serving subscriber e
+    entry = 0;
+    foreach (sizes[i]) begin
+      firsts[i] = entry;
+      for (int e = entry; e < entry + sizes[i]; e++) begin
+        set_fanout(e, e, (e * 53) % 16384);
+        members.push_back(e);
+      end
+      set_group(i, entry, sizes[i]);
+      entry += sizes[i];
+    end
+
+    // entry 6 names the subscriber of entry 4
+    for (int j = 0; j < 8; j++) begin
+      set_fanout(TWICE_FIRST + j, TWICE_FIRST + (j == 6 ? 4 : j), j);
+      if (j != 6)
+        members.push_back(TWICE_FIRST + j);
+    end
+    set_group(TWICE_GROUP, TWICE_FIRST, 8);
+
+    foreach (members[i]) begin
+      set_subscriber(members[i], QUANTUM_MAX, ALL_ONES_RATE);
+      model.tokens_ample[members[i]] = 1;
+    end
+    flush_ingress();
+
+    // saturated tokens
+    foreach (members[i]) begin
+      start = cycle;
+      read_table(TABLE_RATE, members[i], value);
+      while (token_field(value) != TOKEN_CEILING) begin
+        expect_true(cycle - start < 4 * SWEEP_CYCLES,
+                    $sformatf("subscriber %0d holds %0d tokens, never saturated", members[i], token_field(value)));
+        step(64);
+        read_table(TABLE_RATE, members[i], value);
+      end
+    end
+
+    // groups of distinct members
+    late = 0;
+    foreach (sizes[i]) begin
+      drain_live();
+      h = handle();
+      void'(send(multicast_word(i, h, lengths[i], 0)));
+      drain_live();
+      late_in_group = 0;
+      last_out = 0;
+      for (int j = 0; j < sizes[i]; j++) begin
+        latency = model.copy_latency(h, firsts[i] + j);
+        $display("FIGURE multicast_members%0d_copy%0d_latency_cycles %0d", sizes[i], j, latency);
+        if (latency < 0 || latency > LATENCY_TARGET + j)
+          late_in_group++;
+        if (latency > last_out)
+          last_out = latency;
+      end
+      $display("%0d-member group, %0d-byte copies: %0d copies later than 11 + k, last out after %0d cycles",
+               sizes[i], lengths[i], late_in_group, last_out);
+      late += late_in_group;
+    end
+
+    // Copies of one subscriber leave in order, so the second copy of the
+    // packet to the subscriber of entry 4 is copy 6. That copy joins a queue
+    // that is not empty, so it is printed without a figure.
+    drain_live();
+    h = handle();
+    egress_copy_cycles.delete();
+    egress_copy_words.delete();
+    recording = 1;
+    index = send(multicast_word(TWICE_GROUP, h, 64, 0));
+    wait_taken(index);
+    accepted = last_taken_cycle;
+    drain_live();
+    recording = 0;
+    left = 0;
+    named_before = 0;
+    foreach (egress_copy_words[i]) begin
+      if (int'(egress_copy_words[i][19:0]) != h)
+        continue;
+      s = int'(egress_copy_words[i][58:50]);
+      k = s - TWICE_FIRST;
+      if (k == 4 && named_before)
+        k = 6;
+      if (s == TWICE_FIRST + 4)
+        named_before = 1;
+      latency = egress_copy_cycles[i] - accepted;
+      left++;
+      if (k == 6) begin
+        $display("member named twice: copy 6 to subscriber %0d, behind copy 4, left after %0d cycles", s, latency);
+      end else begin
+        $display("FIGURE multicast_member_twice_copy%0d_latency_cycles %0d", k, latency);
+        if (latency > LATENCY_TARGET + k)
+          late++;
+      end
+    end
+    expect_true(left == 8, $sformatf("%0d of 8 copies of a group naming one member twice left", left));
+
+    check_settled_tables(members);
+    expect_true(late == 0, $sformatf("%0d copies of the groups left later than 11 + k", late));
+  endtask
+
+  // ==========================================================================
+  // Test: dequeue rate of two backlogged subscribers
+  // ==========================================================================
+
+  // Each pair is two backlogged subscribers at the largest rate, each topped
+  // up to six queued copies, with out_ready at 1. Every pair is printed, and
+  // the run fails after the last pair when any gets fewer than 500 dequeues
+  // per 1,000 cycles.
+  task automatic test_drr_pairs();
+    localparam int PAIRS = 7;
+    localparam int BASE  = 100;
+    int quanta[PAIRS][2]  = '{'{65, 65}, '{65, 64}, '{100, 64}, '{100, 64}, '{100, 100}, '{100, 350}, '{1518, 1518}};
+    int lengths[PAIRS][2] = '{'{64, 64}, '{64, 64}, '{64, 64}, '{60, 64}, '{60, 60}, '{60, 90}, '{1518, 1518}};
+    int slow;
+    real rate;
+    string slow_pairs;
+
+    for (int p = 0; p < PAIRS; p++)
+      for (int i = 0; i < 2; i++)
+        set_subscriber(BASE + 2 * p + i, quanta[p][i], ALL_ONES_RATE);
+    flush_ingress();
+    for (int s = BASE; s < BASE + 2 * PAIRS; s++)
+      wait_eligible(s);
+
+    slow = 0;
+    slow_pairs = "";
+    for (int p = 0; p < PAIRS; p++) begin
+      drr_pair_rate(BASE + 2 * p, quanta[p][0], lengths[p][0], quanta[p][1], lengths[p][1], rate);
+      if (rate < 500.0) begin
+        slow++;
+        slow_pairs = {slow_pairs, $sformatf(" %0d/%0d (%0.1f)", quanta[p][0], quanta[p][1], rate)};
+      end
+    end
+    expect_true(slow == 0, $sformatf("%0d of %0d pairs below 500 dequeues per 1,000 cycles, quanta%s",
+                                     slow, PAIRS, slow_pairs));
+  endtask
+
+  // Copy words of both subscribers are counted over 12,000 cycles after
+  // 3,000 cycles of warm-up. A 1,518-byte pair spends far more than a
+  // saturated refill gives in a sweep, so its visits may end on tokens.
+  task automatic drr_pair_rate(int base, int first_quantum, int first_length, int second_quantum,
+                               int second_length, output real rate);
+    localparam int WARMUP = 3000;
+    localparam int WINDOW = 12000;
+    localparam int QUEUED = 6;
+    int lengths[2];
+    int queued;
+    longint mark[2];
+    longint copies[2];
+    longint start;
+
+    lengths = '{first_length, second_length};
+    for (int i = 0; i < 2; i++)
+      model.tokens_ample[base + i] = lengths[i] < 1518;
+
+    start = cycle;
+    while (cycle < start + WARMUP + WINDOW) begin
+      for (int i = 0; i < 2; i++) begin
+        queued = model.pending[base + i].size();
+        foreach (ingress[j])
+          if (int'(ingress[j][58:50]) == base + i)
+            queued++;
+        if (queued < QUEUED)
+          void'(send(unicast_word(base + i, handle(), lengths[i], 0, i)));
+      end
+      if (cycle == start + WARMUP)
+        for (int i = 0; i < 2; i++)
+          mark[i] = model.sent_copies[base + i];
+      step(1);
+    end
+    for (int i = 0; i < 2; i++)
+      copies[i] = model.sent_copies[base + i] - mark[i];
+    rate = 1000.0 * real'(copies[0] + copies[1]) / real'(WINDOW);
+
+    $display("2 backlogged, quanta %0d and %0d, %0d- and %0d-byte copies: %0d and %0d copies in %0d cycles",
+             first_quantum, second_quantum, first_length, second_length, copies[0], copies[1], WINDOW);
+    $display("FIGURE dequeues_per_kcycle_quantum%0d_%0d_length%0d_%0d %0.1f",
+             first_quantum, second_quantum, first_length, second_length, rate);
+    expect_true(copies[0] > 0 && copies[1] > 0, "a backlogged subscriber sent nothing in the window");
+    drain();
+    for (int i = 0; i < 2; i++)
+      model.tokens_ample[base + i] = 0;
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -3669,21 +3883,23 @@ module numbat_tm_tb;
 
     power_up();
     case (test_name)
-      "workload":      test_workload();
-      "reset_core":    test_reset_core();
-      "reset_ref":     test_reset_ref();
-      "random":        test_random();
-      "drops":         test_drops();
-      "config":        test_config();
-      "drr":           test_drr();
-      "append":        test_append();
-      "multicast":     test_multicast();
-      "shaping":       test_shaping();
-      "bitmap":        test_bitmap();
-      "tail_readback": test_tail_readback();
-      "queue_restart": test_queue_restart();
-      "buffer_wrap":   test_buffer_wrap();
-      default:         finish_fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "reset_core":       test_reset_core();
+      "reset_ref":        test_reset_ref();
+      "random":           test_random();
+      "drops":            test_drops();
+      "config":           test_config();
+      "drr":              test_drr();
+      "drr_pairs":        test_drr_pairs();
+      "append":           test_append();
+      "multicast":        test_multicast();
+      "multicast_groups": test_multicast_groups();
+      "shaping":          test_shaping();
+      "bitmap":           test_bitmap();
+      "tail_readback":    test_tail_readback();
+      "queue_restart":    test_queue_restart();
+      "buffer_wrap":      test_buffer_wrap();
+      default:            finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
   end
