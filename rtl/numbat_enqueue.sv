@@ -635,6 +635,9 @@ module numbat_enqueue
   logic               access_start_read;
   logic               access_head_read;
   logic [BYTES_W-1:0] limit_value;
+  logic               access_held_valid;
+  queue_word_t        access_held_head;
+  logic               access_fixup;
 
   assign access_limit      = access_request & (access_table == TABLE_LIMIT);
   assign access_queue_read = access_request & ~access_write
@@ -679,9 +682,28 @@ module numbat_enqueue
         if (access_read_tail) begin
           access_data <= tail_port1_q;
         end else begin
-          access_data <= held_head_valid ? held_head : head_port1_q;
+          access_data <= access_held_valid ? access_held_head : head_port1_q;
         end
       end
+    end
+  end
+
+  // Head held by the visit, or written by a fix-up, when the table is read.
+  // A write-back that enters the buffer before the response is then
+  // already seen, and the buffer being empty at the start covers the rest.
+  assign access_fixup = push_fixup & (s3_state.dest == access_index[SUB_W-1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_held_valid <= 1'b0;
+    end else if (access_head_read) begin
+      access_held_valid <= held_head_valid | access_fixup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_head_read) begin
+      access_held_head <= access_fixup ? {s3_old_received, s3_state.node} : held_head;
     end
   end
 

@@ -448,13 +448,31 @@ module numbat_sweeper
     end
   end
 
-  // Held tokens from the visit
+  // Tokens that the visit holds when the table is read. A visit that
+  // writes back before the response has then already been seen.
+  logic               access_held_valid;
+  logic [TOKEN_W-1:0] access_held_tokens;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_held_valid <= 1'b0;
+    end else if (access_start) begin
+      access_held_valid <= held_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_held_tokens <= held_tokens;
+    end
+  end
+
   always_comb begin
     access_data = '0;
     if (access_done) begin
       access_data = shaper_port0_q;
-      if (held_valid) begin
-        access_data[TOKEN_W-1:0] = held_tokens;
+      if (access_held_valid) begin
+        access_data[TOKEN_W-1:0] = access_held_tokens;
       end
     end
   end

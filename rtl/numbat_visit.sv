@@ -200,6 +200,10 @@ module numbat_visit
   logic [TOKEN_W-1:0]   credit_value;
   context_t             slot_now [2];
   context_t             link_now [2];
+  context_t             ready_now [2];
+  logic                 link_waiting_credit_hit;
+  logic [1:0]           ready_credit_hit;
+  logic [TOKEN_W-1:0]   waiting_credited;
 
   // ---------------------------------------------------------------------------
   // Busy subscribers
@@ -229,6 +233,7 @@ module numbat_visit
   endfunction
 
   logic             held_by_pick;
+  logic             pick_blocked;
   logic             pick_busy;
   logic             head_pending_hit;
   logic [SUB_W-1:0] link_subscriber [2];
@@ -264,7 +269,8 @@ module numbat_visit
   assign sweeper_owned = link_holds_sweeper
                        | holds(sweeper_subscriber, holder_valid, holder_subscriber);
   assign held_by_pick  = pick_held & (pick_held_subscriber == sweeper_subscriber);
-  assign sweeper_wait  = held_by_pick | (closing_valid & (closing_context.subscriber == sweeper_subscriber));
+  assign sweeper_wait  = (held_by_pick & ~pick_blocked)
+                       | (closing_valid & (closing_context.subscriber == sweeper_subscriber));
   assign credit_free   = ~credit_valid;
 
   // ---------------------------------------------------------------------------
@@ -700,12 +706,30 @@ module numbat_visit
     end
   end
 
+  // Deficit held when the table is read
+  logic                 access_held_valid;
+  logic [DEFICIT_W-1:0] access_held_deficit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_held_valid <= 1'b0;
+    end else if (access_start) begin
+      access_held_valid <= held_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_held_deficit <= held_deficit;
+    end
+  end
+
   always_comb begin
     access_data = '0;
     if (access_done) begin
       access_data = drr_port0_q & 32'h7FFF_FFFF;
-      if (held_valid) begin
-        access_data[DEFICIT_W-1:0] = held_deficit;
+      if (access_held_valid) begin
+        access_data[DEFICIT_W-1:0] = access_held_deficit;
       end
     end
   end
@@ -798,6 +822,9 @@ module numbat_visit
     link_now[0].tokens = (~link_tokens_sum[TOKEN_W] & link_tokens_sum[TOKEN_W-1])
                        ? TOKEN_W'(TOKEN_MAX) : link_tokens_sum[TOKEN_W-1:0];
     link_now[1]        = slot_now[1];
+    if (link_waiting_credit_hit) begin
+      link_now[1].tokens = waiting_credited;
+    end
   end
 
   // Entries the arrivals land in, after the shift of an issued read. A
@@ -912,7 +939,7 @@ module numbat_visit
     end else begin
       // Arriving words with late pointer writes folded in
       for (int slot = 0; slot < 2; slot++) begin
-        ready_context[slot]        <= held_update(ready_context[slot]);
+        ready_context[slot]        <= held_update(ready_now[slot]);
         ready_word[slot]           <= ready_word_now[slot];
         ready_word[slot].low.valid <= ready_fold[slot][NODE_W];
         ready_word[slot].low.next  <= ready_fold[slot][NODE_W-1:0];
@@ -922,7 +949,7 @@ module numbat_visit
       end
       if (promote) begin
         ready_valid[0]          <= ready_valid[1] | flight_valid;
-        ready_context[0]        <= held_update(ready_valid[1] ? ready_context[1] : flight_context);
+        ready_context[0]        <= held_update(ready_valid[1] ? ready_now[1] : flight_context);
         ready_state[0]          <= ready_valid[1]
                                  ? ((ready_state[1] == WORD_ARRIVED) ? WORD_HELD : ready_state[1])
                                  : WORD_ARRIVED;
@@ -1146,7 +1173,11 @@ module numbat_visit
   // ---------------------------------------------------------------------------
   logic credit_taken;
 
-  assign credit_taken = link_credit_hit | run_credit_hit | closing_credit_hit;
+  // A first ready entry that is promoted leaves its refill to the running
+  // visit, which takes it in the next cycle
+  assign credit_taken = link_credit_hit | link_waiting_credit_hit
+                      | (ready_credit_hit[0] & ~promote) | ready_credit_hit[1]
+                      | run_credit_hit | closing_credit_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1194,6 +1225,54 @@ module numbat_visit
       run_credit_hit <= 1'b0;
     end else begin
       run_credit_hit <= run_valid_next & credit_valid_next & run_credit_next;
+    end
+  end
+
+  // A pick that waits for room in the first-word stage has not read its
+  // tables and cannot read them in this cycle, so the sweeper writes its
+  // refill to the table rather than wait for as long as a visit. The test
+  // takes the first-word read as possible whenever a decision could allow it.
+  logic link_may_issue;
+
+  assign link_may_issue = link_valid[0] & (((ready_count + 2'(flight_valid)) <= 2'd1)
+                                           | (((ready_count + 2'(flight_valid)) == 2'd2) & ~run_word_ok & next_ok));
+  assign pick_blocked   = (2'(wait_valid) + 2'(link_valid[0]) + 2'(link_valid[1]) - 2'(link_may_issue)) > 2'd1;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(pick_blocked & pick_stage_free));
+
+  // Refill for the second first-word entry or a ready entry, which can wait
+  // behind a long visit, so that the mailbox is free for the next refill.
+  // A subscriber stands in one entry at most, so the entries share an adder.
+  logic [TOKEN_W-1:0] waiting_tokens;
+  logic [TOKEN_W:0]   waiting_sum;
+
+  assign link_waiting_credit_hit = link_valid[1] & credit_valid & (credit_subscriber == link_subscriber[1]);
+  assign ready_credit_hit[0]     = ready_valid[0] & credit_valid & credit_same_ready;
+  assign ready_credit_hit[1]     = ready_valid[1] & credit_valid & (credit_subscriber == ready_context[1].subscriber);
+
+  always_comb begin
+    waiting_tokens = '0;
+    if (link_waiting_credit_hit) begin
+      waiting_tokens = slot_now[1].tokens;
+    end
+    if (ready_credit_hit[0]) begin
+      waiting_tokens = ready_context[0].tokens;
+    end
+    if (ready_credit_hit[1]) begin
+      waiting_tokens = ready_context[1].tokens;
+    end
+  end
+
+  assign waiting_sum      = {waiting_tokens[TOKEN_W-1], waiting_tokens} + {1'b0, credit_value};
+  assign waiting_credited = (~waiting_sum[TOKEN_W] & waiting_sum[TOKEN_W-1])
+                          ? TOKEN_W'(TOKEN_MAX) : waiting_sum[TOKEN_W-1:0];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      ready_now[slot] = ready_context[slot];
+      if (ready_credit_hit[slot]) begin
+        ready_now[slot].tokens = waiting_credited;
+      end
     end
   end
 

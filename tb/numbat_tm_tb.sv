@@ -3363,6 +3363,8 @@ module numbat_tm_tb;
     $display("FIGURE long_visit_sweep_longest_cycles %0d", longest_cycles);
     $display("FIGURE long_visit_sweep_longest_ticks %0d", longest_ticks);
     $display("FIGURE long_visit_sweeps_without_credit %0d", missed);
+    expect_true(missed == 0 && longest_ticks < 1024,
+                $sformatf("%0d sweeps credited nothing, the longest %0d ticks", missed, longest_ticks));
 
     write_config(TABLE_RATE, MARKER, 0);
     set_limit(0, LIMIT_CEILING);
@@ -3432,6 +3434,338 @@ module numbat_tm_tb;
     expect_true(gained == 0 || (gained >= low && gained <= high) || (gained >= 2 * low && gained <= 2 * high),
                 $sformatf("rate %0d gained %0d tokens between reads a sweep apart", rate_value, gained));
   endtask
+
+  // ==========================================================================
+  // Test: refill sweeps under long visits
+  // ==========================================================================
+
+  // Queues kept full at the largest quantum, four of them with a class limit
+  // of 250 copies, then six to ten with fewer, some of them shaped. An idle
+  // subscriber at a rate of 256 gains the length in ticks of each sweep at
+  // the start of the next. Its tokens are read every 40 cycles, and every
+  // sweep must credit it. The shaped members must get their rate.
+  task automatic test_sweep_credit();
+    sweep_credit_load('{100, 200, 300, 400}, 250, 0, 1);
+    sweep_credit_load('{111, 211, 300, 400, 150, 250, 350, 450}, 120, 2, 501);
+    sweep_credit_load('{100, 200, 300, 400, 150, 250}, 160, 0, 503);
+    sweep_credit_load('{181, 341, 100, 260, 420, 500}, 160, 2, 505);
+    sweep_credit_load('{11, 171, 90, 250, 330, 410, 490}, 140, 2, 507);
+    sweep_credit_load('{2, 102, 202, 302, 402, 502, 52, 152, 252, 352}, 96, 0, 509);
+  endtask
+
+  task automatic sweep_credit_load(int members[$], int limit_copies, int shaped, int marker);
+    localparam int WINDOW       = 26000;
+    localparam int READ_SPACING = 40;
+    localparam int SHAPED_RATE  = 2560;
+    longint shaped_start;
+    bit [31:0] value;
+    real expected;
+    real tolerance;
+    real tick_cycles;
+    longint start;
+    longint last_read;
+    longint next_serial;
+    longint refill_cycles[$];
+    int refill_ticks[$];
+    int tokens;
+    int last_tokens;
+    int target;
+    int rest;
+    int missed;
+    int longest;
+
+    tick_cycles = REF_PERIOD_NS / clk_period;
+    set_subscriber(marker, 64, 256);
+    foreach (members[i]) begin
+      set_subscriber(members[i], QUANTUM_MAX, i < shaped ? SHAPED_RATE : ALL_ONES_RATE);
+      model.tokens_ample[members[i]] = 0;
+    end
+    set_limit(0, limit_copies * 64);
+    flush_ingress();
+    shaped_start = cycle;
+    step(2600);
+
+    start = cycle;
+    last_read = cycle - READ_SPACING;
+    next_serial = model.read_serial;
+    last_tokens = -1;
+    target = 0;
+    while (cycle < start + WINDOW) begin
+      if (cycle - last_read >= READ_SPACING) begin
+        void'(send(read_word(TABLE_RATE, marker)));
+        last_read = cycle;
+      end else if (ingress.size() < 2) begin
+        void'(send(unicast_word(members[target], handle(), 64, 0, 0)));
+        target = (target + 1) % members.size();
+      end
+      step(1);
+      while (model.has_response(next_serial)) begin
+        tokens = token_field(model.responses[next_serial]);
+        if (last_tokens >= 0 && tokens > last_tokens) begin
+          refill_cycles.push_back(cycle);
+          refill_ticks.push_back(tokens - last_tokens);
+        end
+        last_tokens = tokens;
+        next_serial++;
+      end
+    end
+
+    // A sweep without credit leaves a gap that the next refill does not cover
+    missed = 0;
+    longest = 0;
+    for (int i = 1; i < refill_cycles.size(); i++) begin
+      rest = int'(refill_cycles[i] - refill_cycles[i - 1]) - int'(refill_ticks[i] * tick_cycles);
+      if (rest > int'(512 * tick_cycles))
+        missed++;
+      if (refill_ticks[i] > longest)
+        longest = refill_ticks[i];
+    end
+    $display("%0d full queues: %0d refills of subscriber %0d, longest sweep %0d ticks, %0d sweeps without credit",
+             members.size(), refill_cycles.size(), marker, longest, missed);
+    expect_true(refill_cycles.size() >= 10, $sformatf("only %0d refills in %0d cycles", refill_cycles.size(), WINDOW));
+    expect_true(missed == 0, $sformatf("%0d sweeps credited nothing", missed));
+
+    // Shaped members, new to the run so that they start with no tokens, and
+    // whose refills often meet them in the visit stages. Bytes sent and
+    // tokens left add up to the credit.
+    for (int i = 0; i < shaped; i++) begin
+      read_table(TABLE_RATE, members[i], value);
+      expected = credit_bytes(SHAPED_RATE, cycle - shaped_start);
+      tolerance = SHAPED_RATE / 256.0 * SWEEP_MAX_TICKS + 4 * 64 + 0.01 * expected;
+      $display("shaped subscriber %0d sent %0d bytes with %0d tokens left, %0.0f credit expected", members[i],
+               model.sent_bytes[members[i]], token_field(value), expected);
+      expect_true(real'(model.sent_bytes[members[i]] + token_field(value)) <= expected + tolerance &&
+                  real'(model.sent_bytes[members[i]] + token_field(value)) >= expected - tolerance,
+                  $sformatf("shaped subscriber %0d sent at the wrong rate", members[i]));
+    end
+
+    write_config(TABLE_RATE, marker, 0);
+    set_limit(0, LIMIT_CEILING);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Test: state readbacks of subscribers in running visits
+  // ==========================================================================
+
+  // Three backlogged subscribers start each round with full buckets at rate
+  // 0, so their tokens change only by charges, and their deficits and bytes
+  // sent follow from the lengths of their copies in order. The copies are
+  // queued under a quantum of 0, which sends nothing, and the quanta are
+  // then written. RATE, QUANTUM and HEAD readbacks taken while the queues
+  // drain must each return a value that its field held between acceptance
+  // and response.
+  task automatic test_held_readback();
+    localparam int ROUNDS = 8;
+    localparam int BUDGET = 32000;
+    int members[3];
+    int quanta[3];
+    int lengths[$];
+    int first[3];
+    int count[3];
+    int order[$];
+    int sent_count[3];
+    int checked[3];
+    int member;
+    int total;
+    int length;
+    int low;
+    int high;
+    int field;
+    bit found;
+    int read_table_id[$];
+    int read_member[$];
+    longint read_word_index[$];
+    longint read_serial[$];
+    longint read_accept[$];
+    longint read_response[$];
+    longint start;
+    bit [31:0] value;
+    bit [63:0] word;
+
+    members = '{140, 139, 300};
+    quanta  = '{300, 700, 2000};
+    checked = '{0, 0, 0};
+    foreach (members[m])
+      model.tokens_ample[members[m]] = 0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Full buckets, then rate 0
+      foreach (members[m])
+        set_subscriber(members[m], 0, ALL_ONES_RATE);
+      flush_ingress();
+      step(2 * SWEEP_CYCLES + 300);
+      foreach (members[m])
+        write_config(TABLE_RATE, members[m], 0);
+      flush_ingress();
+      step(SWEEP_CYCLES);
+      foreach (members[m]) begin
+        read_table(TABLE_RATE, members[m], value);
+        expect_true(token_field(value) == TOKEN_CEILING, $sformatf("tokens %0d at round start", token_field(value)));
+        read_table(TABLE_QUANTUM, members[m], value);
+        expect_true(value[15:0] == 0, $sformatf("deficit %0d at round start", value[15:0]));
+      end
+
+      // Copy lengths within the bucket, queued in a random interleaving
+      lengths.delete();
+      order.delete();
+      foreach (members[m]) begin
+        first[m] = lengths.size();
+        sent_count[m] = 0;
+        total = 0;
+        forever begin
+          length = random.range(14, 714);
+          if (total + length > BUDGET)
+            break;
+          total += length;
+          lengths.push_back(length);
+          order.push_back(m);
+        end
+        count[m] = lengths.size() - first[m];
+      end
+      order.shuffle();
+      egress_copy_cycles.delete();
+      egress_copy_words.delete();
+      recording = 1;
+      foreach (order[i]) begin
+        member = order[i];
+        void'(send(unicast_word(members[member], handle(), lengths[first[member] + sent_count[member]], 0, 0)));
+        sent_count[member]++;
+      end
+      flush_ingress();
+      step(50);
+      expect_true(egress_copy_cycles.size() == 0, "copy sent under a quantum of 0");
+
+      // Quanta, then readbacks while the queues drain
+      foreach (members[m])
+        write_config(TABLE_QUANTUM, members[m], quanta[m]);
+      read_table_id.delete();
+      read_member.delete();
+      read_word_index.delete();
+      read_serial.delete();
+      read_accept.delete();
+      read_response.delete();
+      start = cycle;
+      while (egress_copy_cycles.size() < order.size() || read_response.size() < read_word_index.size()) begin
+        if (ingress.size() == 0 && egress_copy_cycles.size() < order.size() - 8 && random.chance(50)) begin
+          member = random.range(0, 2);
+          case (random.range(0, 2))
+            0:       read_table_id.push_back(TABLE_RATE);
+            1:       read_table_id.push_back(TABLE_QUANTUM);
+            default: read_table_id.push_back(TABLE_HEAD);
+          endcase
+          read_member.push_back(member);
+          read_word_index.push_back(send(read_word(read_table_id[$], members[member])));
+        end
+        step(1);
+        if (read_serial.size() < read_word_index.size() && taken_count > read_word_index[read_serial.size()]) begin
+          read_serial.push_back(model.read_serial - 1);
+          read_accept.push_back(last_taken_cycle);
+        end
+        while (read_response.size() < read_serial.size() && model.has_response(read_serial[read_response.size()]))
+          read_response.push_back(cycle);
+        if (cycle - start > 40000)
+          finish_fail($sformatf("queues did not drain in held readback round %0d: %0d of %0d copies out",
+                                round, egress_copy_cycles.size(), order.size()));
+      end
+      recording = 0;
+
+      // Copies of each member in order
+      sent_count = '{0, 0, 0};
+      foreach (egress_copy_words[i]) begin
+        word = egress_copy_words[i];
+        member = -1;
+        foreach (members[m])
+          if (int'(word[58:50]) == members[m])
+            member = m;
+        expect_true(member >= 0, "copy of another subscriber");
+        expect_true(int'(word[33:20]) == lengths[first[member] + sent_count[member]], "copy out of order");
+        sent_count[member]++;
+      end
+
+      // Copies charged by acceptance, and those possibly charged by the response
+      foreach (read_serial[r]) begin
+        member = read_member[r];
+        value = model.responses[read_serial[r]];
+        low = 0;
+        high = 0;
+        foreach (egress_copy_words[i])
+          if (int'(egress_copy_words[i][58:50]) == members[member]) begin
+            if (egress_copy_cycles[i] <= read_accept[r])
+              low++;
+            if (egress_copy_cycles[i] <= read_response[r] + 1)
+              high++;
+          end
+        found = 0;
+        case (read_table_id[r])
+          TABLE_RATE: begin
+            field = token_field(value);
+            for (int c = low; c <= high; c++)
+              if (field == TOKEN_CEILING - prefix_bytes(lengths, first[member], c))
+                found = 1;
+            checked[0]++;
+          end
+          TABLE_QUANTUM: begin
+            field = value[15:0];
+            for (int c = low; c <= high; c++)
+              if (deficit_held(lengths, first[member], count[member], quanta[member], c, field))
+                found = 1;
+            checked[1]++;
+          end
+          default: begin
+            // Bytes sent hold no value once the queue has emptied
+            field = value[31:10];
+            for (int c = low; c <= high; c++)
+              if (field == prefix_bytes(lengths, first[member], c))
+                found = 1;
+            if (high >= count[member])
+              found = 1;
+            else
+              checked[2]++;
+          end
+        endcase
+        if (!found) for (int c = (low > 5 ? low - 5 : 0); c <= high; c++) $display("DEBUG c %0d tokens %0d sent %0d deficit-ok %0d", c, TOKEN_CEILING - prefix_bytes(lengths, first[member], c), prefix_bytes(lengths, first[member], c), deficit_held(lengths, first[member], count[member], quanta[member], c, field));
+        expect_true(found, $sformatf("table %0d readback of subscriber %0d accepted at cycle %0d and answered at %0d gave %0d, held between copies %0d and %0d",
+                                     read_table_id[r], members[member], read_accept[r], read_response[r], field, low, high));
+      end
+      drain_quick();
+    end
+    $display("readbacks checked in running visits: %0d RATE, %0d QUANTUM, %0d HEAD", checked[0], checked[1], checked[2]);
+    expect_true(checked[0] >= 100 && checked[1] >= 100 && checked[2] >= 100, "too few readbacks checked");
+    foreach (members[m])
+      set_subscriber(members[m], 64, ALL_ONES_RATE);
+    drain();
+  endtask
+
+  function automatic int prefix_bytes(int lengths[$], int first, int copies);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < copies; i++)
+      sum += lengths[first + i];
+    return sum;
+  endfunction
+
+  // Deficit values between the dequeue of copy number copies and the next:
+  // the value after the charge, then one more quantum for each visit that
+  // dequeues nothing. The queue starts empty with a deficit of 0, and its
+  // emptying clears the deficit.
+  function automatic bit deficit_held(int lengths[$], int first, int total, int quantum, int copies, int field);
+    int deficit;
+    deficit = 0;
+    for (int i = 0; i <= copies && i <= total; i++) begin
+      if (i == copies && field == deficit)
+        return 1;
+      if (i == total)
+        return i == copies && field == 0;
+      while (deficit < lengths[first + i]) begin
+        deficit += quantum;
+        if (i == copies && field == deficit)
+          return 1;
+      end
+      deficit -= lengths[first + i];
+    end
+    return 0;
+  endfunction
 
   // ==========================================================================
   // Test: TAIL readback beside head write-backs
@@ -3683,6 +4017,8 @@ module numbat_tm_tb;
       "tail_readback": test_tail_readback();
       "queue_restart": test_queue_restart();
       "buffer_wrap":   test_buffer_wrap();
+      "sweep_credit":  test_sweep_credit();
+      "held_readback": test_held_readback();
       default:         finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
