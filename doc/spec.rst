@@ -215,8 +215,8 @@ with two to four backlogged subscribers whose visits end on their deficit.
 Where a visit ends on a copy that does not fit while the only other
 subscriber has one copy per visit, the requeued subscriber is ready a cycle
 late, and two such subscribers get 421.0 to 471.5 dequeues per 1,000 cycles
-in ``test=drr`` (DR-47, listed). A refill for a requeued subscriber
-stays in the mailbox until its next visit takes it.
+in ``test=drr`` (DR-47, listed). A refill for a requeued subscriber is
+added to its tokens in the first-word stage.
 
 When the pick stage is empty and the search offers nothing, the enqueue hands
 a subscriber that it makes active, and that is eligible, straight to the pick
@@ -650,12 +650,18 @@ decision, and by the deferred next-pointer writes still pending.
      - The read is not issued and the value comes from the buffer.
    * - Sweeper refill of a subscriber that the visit holds
      - shaper word
-     - From the table read to the running visit, the refill is handed to the
-       visit through a one-entry mailbox and added to its tokens, saturating
-       at 32,767. While the subscriber is in the pick stage or being written
-       back, the sweeper waits. A refill for a requeued subscriber stays in
-       the mailbox until its next visit takes it. Every refill and every
-       charge is applied once (DR-03).
+     - From the table read to the write-back, the refill is handed to the
+       visit through a one-entry mailbox and added, saturating at 32,767, to
+       the tokens of the stage that holds the subscriber. A first-word or
+       ready entry takes it in the next cycle and the running visit in the
+       next cycle or the one after, so the mailbox is free again within two
+       cycles. A first ready entry that is promoted in that cycle leaves the
+       refill to the running visit. While the subscriber is in the pick stage
+       and the first-word stage has no room for it, so that the pick cannot
+       read its tables in that cycle, the sweeper writes the refill to the
+       table, and the later table read takes it. Otherwise the sweeper waits
+       while the subscriber is in the pick stage or being written back.
+       Every refill and every charge is applied once (DR-03, DR-48).
    * - Sweeper read, and the visit's write-back of the same subscriber at the
        same edge
      - shaper table
@@ -688,10 +694,15 @@ decision, and by the deferred next-pointer writes still pending.
        want of a node while one is being freed.
    * - Readback of a state field of a subscriber that the visit holds
      - DRR, shaper, head
-     - The readback returns the running visit's or the write-back's value
-       (deficit, tokens, head pointer and bytes sent). A prefetched
-       subscriber returns the table's value, which the visit has not yet
-       changed. A HEAD readback waits until the head write buffer is empty.
+     - The readback returns the value that the field holds in the cycle in
+       which its table read is issued: the running visit's or the
+       write-back's value (deficit, tokens, head pointer and bytes sent), or
+       the head word of a fix-up pushed in that cycle, and otherwise the
+       table's. A write-back between that read and the response does not
+       change the result (DR-70). A prefetched subscriber returns the table's
+       value, which the visit has not yet changed, and a refill that its
+       first-word or ready entry has taken shows from its visit on. A HEAD
+       readback waits until the head write buffer is empty.
    * - Head write buffer entry of a subscriber, and the emptying of its
        queue or a newer write-back of it
      - head write buffer
@@ -791,16 +802,15 @@ cycles on port 1 of the shaper table. Its reads yield to the visit's, so a
 sweep takes 1,024 cycles when the visit does not use the port and longer when
 it does. Bursts of decisions (section 3.3) can take the port for up to eight
 cycles in nine, so while a sweep has run for 2,048 cycles or more the visit
-takes no bursts. A refill also waits while the one-entry mailbox holds the
-refill of a subscriber that stands in a ready stage behind a long visit, and
-this case can stretch a sweep past the 1,024 ticks (3,236 cycles) that a
-credit step may span. Four backlogged subscribers at the largest quantum with
-a class limit of 250 copies give a sweep of up to 3,720 cycles (1,177 ticks)
-in ``test=shaping``, and 5 of 18 sweeps credit nothing. This is a listed miss
-(DR-48). At the start
-of sweep k the synchronized
-timebase value ``T_k`` is latched, and subscriber i is credited with the
-amount below, computed in the second form::
+takes no bursts. The refill of a subscriber that the visit holds leaves the
+sweeper within two cycles, however long the visit that it waits behind
+(section 6), so the visit's stages cannot stretch a sweep towards the 1,024
+ticks (3,236 cycles) that a credit step may span. Four backlogged subscribers
+at the largest quantum with a class limit of 250 copies give sweeps of at
+most 1,033 cycles (327 ticks) in ``test=shaping``, and every sweep credits
+(DR-48). At the start of sweep k the synchronized timebase value ``T_k`` is
+latched, and subscriber i is credited with the amount below, computed in the
+second form::
 
     credit = floor(r_i * T_k / 256) - floor(r_i * T_(k-1) / 256)
            = floor((r_i * (T_k - T_(k-1)) + ((r_i * T_(k-1)) mod 256)) / 256)
@@ -1332,7 +1342,8 @@ the review findings that each checks.
        cycle around the hand-off of the next refill. Four backlogged
        subscribers at the largest quantum with a class limit of 250 copies,
        with the longest sweep and the sweeps that credit nothing printed,
-       measured from the refills of an idle subscriber at a rate of 256.
+       measured from the refills of an idle subscriber at a rate of 256, and
+       every sweep required to credit.
      - DR-03, DR-14, DR-37, DR-48
    * - ``test=drops``
      - The largest class limit with 16,383-byte copies. Tail drop per class.
@@ -1378,8 +1389,15 @@ the review findings that each checks.
        no drop under the class limits) and ``test=buffer_wrap`` (two
        write-backs of one subscriber held in the buffer across its wrap, then
        a copy that fills the queue exactly to its class limit and must be
-       kept). The sign-off bench takes twelve runs, so these three run apart.
-     - DR-62, DR-63, DR-64
+       kept) and ``test=held_readback`` (RATE, QUANTUM and HEAD readbacks
+       of three backlogged subscribers at rate 0 while their queues drain,
+       each checked against the tokens, deficits and bytes sent that the
+       copy lengths give between acceptance and response) and
+       ``test=sweep_credit`` (four to ten queues kept full at the largest
+       quantum, with every sweep required to credit an idle subscriber, and
+       shaped members held to their rate). The sign-off bench takes twelve
+       runs, so these run apart.
+     - DR-48, DR-62, DR-63, DR-64, DR-70
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --
