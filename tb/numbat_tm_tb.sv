@@ -3629,6 +3629,596 @@ module numbat_tm_tb;
   endtask
 
   // ==========================================================================
+  // Test: ingress with free nodes waiting in memory
+  // ==========================================================================
+
+  // Every subscriber is eligible with a quantum of 0, so no queue dequeues,
+  // and the pool is filled in subscriber order. Copies to empty queues
+  // alternate between the banks and later copies take the bank opposite the
+  // tail, so even subscribers hold nodes of one bank and odd subscribers of
+  // the other. Forty even and four odd subscribers then free their nodes,
+  // five appends to odd subscribers take nodes of the first bank and four
+  // appends to even subscribers empty the second. Twenty appends to odd
+  // subscribers follow with 35 nodes free, and each must be enqueued.
+  //
+  // Every flow-control stall clears by itself, and here only the free list
+  // has work left: pops refill the ready nodes at one per two cycles per
+  // bank, yielding to visit reads of the bank, and pushes and pointer writes
+  // use write slots that the stalled enqueue leaves free. None holds the
+  // ingress for long, so in_ready low for more than 64 cycles while a word
+  // waits and nodes are free is a hang.
+  localparam int INGRESS_STALL_LIMIT = 64;
+
+  task automatic test_ingress_node_wait();
+    localparam int LAST        = NUM_SUBSCRIBERS - 1;
+    localparam int LAST_COPIES = NUM_NODES - LAST;
+    int released[$];
+    int even_appends[$];
+    int odd_appends[$];
+    int late_appends[$];
+    int settled[$];
+    int longest;
+    int free_nodes;
+    longint drops_mark;
+    longint taken_mark;
+    bit [31:0] value;
+
+    // every bucket full, no quantum
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++)
+      set_subscriber(s, 0, ALL_ONES_RATE);
+    flush_ingress();
+    step(2600);
+    read_table(TABLE_RATE, 0, value);
+    expect_true(token_field(value) == TOKEN_CEILING, $sformatf("subscriber 0 has %0d tokens, 32,767 expected", token_field(value)));
+    read_table(TABLE_RATE, LAST, value);
+    expect_true(token_field(value) == TOKEN_CEILING, $sformatf("subscriber %0d has %0d tokens, 32,767 expected", LAST, token_field(value)));
+
+    // pool filled in subscriber order
+    longest = 0;
+    taken_mark = taken_count;
+    for (int s = 0; s < LAST; s++)
+      void'(send(unicast_word(s, handle(), 64, 0, s)));
+    for (int i = 0; i < LAST_COPIES; i++)
+      void'(send(unicast_word(LAST, handle(), 64, 0, i)));
+    watch_ingress(0, 1, longest, NUM_NODES, taken_mark);
+    step(SETTLE_CYCLES);
+    read_table(TABLE_STATUS, 0, value);
+    expect_true(value == 0, $sformatf("%0d nodes free after %0d copies", value, NUM_NODES));
+
+    // 44 nodes freed
+    for (int s = 0; s < 80; s += 2)
+      released.push_back(s);
+    for (int s = 1; s < 8; s += 2)
+      released.push_back(s);
+    foreach (released[i])
+      write_config(TABLE_QUANTUM, released[i], QUANTUM_MAX);
+    flush_ingress();
+    step(4000);
+    foreach (released[i])
+      expect_true(model.sent_copies[released[i]] == 1,
+                  $sformatf("subscriber %0d sent %0d copies, 1 expected", released[i], model.sent_copies[released[i]]));
+    read_table(TABLE_STATUS, 0, value);
+    expect_true(value == released.size(), $sformatf("%0d nodes free after the releases, %0d expected", value, released.size()));
+    free_nodes = released.size();
+    drops_mark = model.drops;
+
+    // five nodes of one bank, then four of the other
+    for (int s = 9; s < 19; s += 2)
+      odd_appends.push_back(s);
+    for (int s = 80; s < 88; s += 2)
+      even_appends.push_back(s);
+    foreach (odd_appends[i]) begin
+      taken_mark = taken_count;
+      void'(send(unicast_word(odd_appends[i], handle(), 64, 0, 1)));
+      watch_ingress(20, 0, longest, free_nodes, taken_mark);
+      free_nodes--;
+    end
+    foreach (even_appends[i]) begin
+      taken_mark = taken_count;
+      void'(send(unicast_word(even_appends[i], handle(), 64, 0, 1)));
+      watch_ingress(20, 0, longest, free_nodes, taken_mark);
+      free_nodes--;
+    end
+
+    // twenty back to back
+    for (int s = 19; s < 59; s += 2)
+      late_appends.push_back(s);
+    taken_mark = taken_count;
+    foreach (late_appends[i])
+      void'(send(unicast_word(late_appends[i], handle(), 64, 0, 1)));
+    watch_ingress(0, 1, longest, free_nodes, taken_mark);
+    free_nodes -= late_appends.size();
+    step(SETTLE_CYCLES);
+    taken_mark = taken_count;
+    void'(send(read_word(TABLE_STATUS, 0)));
+    watch_ingress(0, 1, longest, free_nodes + 1, taken_mark);
+    $display("FIGURE ingress_longest_stall_cycles %0d", longest);
+    wait_response(model.read_serial - 1, value);
+    expect_true(value == free_nodes, $sformatf("%0d nodes free after the appends, %0d expected", value, free_nodes));
+    expect_true(model.drops == drops_mark,
+                $sformatf("%0d copies dropped with %0d nodes free", model.drops - drops_mark, free_nodes));
+
+    // the appended copies leave
+    foreach (late_appends[i])
+      write_config(TABLE_QUANTUM, late_appends[i], QUANTUM_MAX);
+    foreach (late_appends[i])
+      wait_sent(late_appends[i], 2, 0, 0);
+
+    // drain
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++)
+      write_config(TABLE_QUANTUM, s, QUANTUM_MAX);
+    settled = '{0, 1, 9, 19, 57, 80, LAST};
+    check_settled_tables(settled);
+  endtask
+
+  // Steps for a number of cycles, or until the ingress queue is empty, and
+  // fails on a long in_ready stall. Free nodes are counted down from a mark
+  // by the copies taken since.
+  task automatic watch_ingress(int cycles, bit until_empty, ref int longest, input int free_at_mark,
+                               input longint taken_mark);
+    int stall;
+    int elapsed;
+    stall = 0;
+    elapsed = 0;
+    while (until_empty ? ingress.size() != 0 : elapsed < cycles) begin
+      step(1);
+      elapsed++;
+      if (in_valid && in_ready !== 1'b1)
+        stall++;
+      else
+        stall = 0;
+      if (stall > longest)
+        longest = stall;
+      if (stall > INGRESS_STALL_LIMIT) begin
+        finish_fail($sformatf("in_ready held at 0 for %0d cycles with a word waiting and at least %0d nodes free",
+                              stall, free_at_mark - int'(taken_count - taken_mark)));
+        wait (0);
+      end
+    end
+  endtask
+
+  task automatic wait_response(longint serial, output bit [31:0] value);
+    longint start;
+    start = cycle;
+    while (!model.has_response(serial)) begin
+      step(1);
+      if (cycle - start > 20000)
+        finish_fail($sformatf("readback %0d never answered", serial));
+    end
+    value = model.responses[serial];
+  endtask
+
+  // ==========================================================================
+  // Test: state readbacks of subscribers in a running visit
+  // ==========================================================================
+
+  // Subscribers 139, 140 and 300 start each round with 32,767 tokens, a rate
+  // of 0 and a deficit of 0, so their tokens change only by charges. Copies
+  // of 14 to 714 bytes are queued while their quanta are 0, until each queue
+  // holds more than its tokens pay for, so no queue empties in the round and
+  // each deficit follows from the quantum and the copy lengths alone. Once
+  // the quanta are written, RATE, QUANTUM and HEAD readbacks of the three
+  // follow one another at varying gaps while their visits run, with more
+  // copies between them. Each field must read a value that it held between
+  // the request's acceptance and its response: 32,767 tokens less the
+  // lengths dequeued, the deficit that the scheduling rules give after those
+  // dequeues, and the bytes dequeued since the queue restarted. The head
+  // node is not known at the ports and is not checked.
+  //
+  // A copy taken at the east edge at edge e was dequeued at edge e - 1 or
+  // before, and one dequeued at edge d is taken by edge d + 4 with out_ready
+  // at 1, since the four-word egress queue had room for it. So a readback
+  // accepted at edge a and answered at edge r must count every copy taken
+  // by edge a and no copy taken after edge r + READBACK_LEAD. A copy taken
+  // at edge a + 1 may be charged at edge a itself and is left open, and the
+  // lead of eight edges leaves margin for readback words in the queue.
+  localparam int READBACK_LEAD = 8;
+
+  task automatic test_readback_in_visit();
+    localparam int ROUNDS       = 4;
+    localparam int STREAM       = 40;
+    localparam int SHORTEST     = 14;
+    localparam int LONGEST      = 714;
+    int members[3];
+    int settled[$];
+    int quanta[3];
+    int tables[3];
+    int lengths[3][512];
+    int handles[3][512];
+    int copies[3];
+    int queued[3];
+    int last[3];
+    int mark[3];
+    int read_member[$];
+    int read_table_number[$];
+    longint read_accept[$];
+    longint read_response[$];
+    longint word_index;
+    longint base;
+    longint start;
+    longint next_read;
+    longint done_at;
+    int answered;
+    int streamed;
+    int length;
+    int copy_handle;
+    int matched;
+    int low;
+    int high;
+    int spanned;
+    int failures;
+    int m;
+    int k;
+    bit outstanding;
+    bit done;
+    bit [31:0] value;
+    longint egress_cycle;
+
+    members = '{139, 140, 300};
+    quanta  = '{700, 300, 2000};
+    tables  = '{TABLE_RATE, TABLE_QUANTUM, TABLE_HEAD};
+    failures = 0;
+    spanned = 0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+
+      // full buckets, then rate 0
+      foreach (members[i])
+        set_subscriber(members[i], 0, ALL_ONES_RATE);
+      flush_ingress();
+      step(2 * SWEEP_CYCLES + 300);
+      foreach (members[i])
+        write_config(TABLE_RATE, members[i], 0);
+      flush_ingress();
+      step(SWEEP_CYCLES + 300);
+      foreach (members[i]) begin
+        read_table(TABLE_RATE, members[i], value);
+        expect_true(token_field(value) == TOKEN_CEILING,
+                    $sformatf("round %0d: subscriber %0d has %0d tokens, 32,767 expected", round, members[i], token_field(value)));
+        read_table(TABLE_QUANTUM, members[i], value);
+        expect_true(value[15:0] == 0,
+                    $sformatf("round %0d: subscriber %0d has a deficit of %0d, 0 expected", round, members[i], value[15:0]));
+      end
+
+      // queues filled past the tokens
+      foreach (members[i]) begin
+        copies[i] = 0;
+        queued[i] = 0;
+        mark[i] = int'(model.sent_copies[members[i]]);
+      end
+      while (queued[0] <= TOKEN_CEILING + LONGEST || queued[1] <= TOKEN_CEILING + LONGEST ||
+             queued[2] <= TOKEN_CEILING + LONGEST)
+        foreach (members[i])
+          if (queued[i] <= TOKEN_CEILING + LONGEST) begin
+            length = random.range(SHORTEST, LONGEST);
+            copy_handle = handle();
+            void'(send(unicast_word(members[i], copy_handle, length, 0, copies[i])));
+            lengths[i][copies[i]] = length;
+            handles[i][copies[i]] = copy_handle;
+            copies[i]++;
+            queued[i] += length;
+          end
+      flush_ingress();
+      step(32);
+
+      // copies that leave before the tokens run out
+      foreach (members[i]) begin
+        last[i] = 0;
+        length = 0;
+        while (length < TOKEN_CEILING) begin
+          length += lengths[i][last[i]];
+          last[i]++;
+        end
+      end
+
+      // readbacks while the visits run
+      base = model.read_serial;
+      read_member.delete();
+      read_table_number.delete();
+      read_accept.delete();
+      read_response.delete();
+      foreach (members[i])
+        write_config(TABLE_QUANTUM, members[i], quanta[i]);
+      outstanding = 0;
+      next_read = cycle;
+      done_at = -1;
+      answered = 0;
+      streamed = 0;
+      start = cycle;
+      while (done_at < 0 || cycle < done_at + 64 || outstanding) begin
+        if (!outstanding && cycle >= next_read) begin
+          k = read_member.size();
+          read_table_number.push_back(tables[k % 3]);
+          read_member.push_back((k / 3 + round) % 3);
+          read_accept.push_back(-1);
+          read_response.push_back(-1);
+          word_index = send(read_word(tables[k % 3], members[(k / 3 + round) % 3]));
+          outstanding = 1;
+          for (int c = 0; c < 2 && streamed < 3 * STREAM; c++) begin
+            m = streamed % 3;
+            length = random.range(SHORTEST, LONGEST);
+            copy_handle = handle();
+            void'(send(unicast_word(members[m], copy_handle, length, 0, copies[m])));
+            lengths[m][copies[m]] = length;
+            handles[m][copies[m]] = copy_handle;
+            copies[m]++;
+            streamed++;
+          end
+        end
+        step(1);
+        if (outstanding && taken_count > word_index) begin
+          k = read_member.size() - 1;
+          read_accept[k] = cycle;
+          outstanding = 0;
+          next_read = cycle + (5 * k + round) % 8;
+        end
+        while (answered < read_member.size() && model.has_response(base + answered)) begin
+          read_response[answered] = cycle;
+          answered++;
+        end
+        done = 1;
+        foreach (members[i])
+          if (model.sent_copies[members[i]] < mark[i] + last[i])
+            done = 0;
+        if (done && done_at < 0)
+          done_at = cycle;
+        if (cycle - start > 30000)
+          finish_fail($sformatf("round %0d: after 30,000 cycles subscribers %0d, %0d and %0d sent %0d, %0d and %0d of %0d, %0d and %0d copies, readback %0d %s",
+                                round, members[0], members[1], members[2], model.sent_copies[members[0]] - mark[0],
+                                model.sent_copies[members[1]] - mark[1], model.sent_copies[members[2]] - mark[2],
+                                last[0], last[1], last[2], read_member.size() - 1, outstanding ? "waiting" : "taken"));
+      end
+      while (answered < read_member.size()) begin
+        wait_response(base + answered, value);
+        read_response[answered] = cycle;
+        answered++;
+      end
+
+      // every response against its window
+      foreach (read_member[r]) begin
+        m = read_member[r];
+        low = 0;
+        high = 0;
+        for (int n = 0; n < last[m]; n++) begin
+          egress_cycle = model.copy_egress(handles[m][n], members[m]);
+          if (egress_cycle >= 0 && egress_cycle <= read_accept[r])
+            low = n + 1;
+          if (egress_cycle >= 0 && egress_cycle <= read_response[r] + READBACK_LEAD)
+            high = n + 1;
+        end
+        if (high > low)
+          spanned++;
+        value = model.responses[base + r];
+        if (!state_reachable(read_table_number[r], value, quanta[m], lengths[m], low, high, last[m])) begin
+          failures++;
+          matched = -1;
+          for (int n = 0; n <= last[m]; n++)
+            if (state_reachable(read_table_number[r], value, quanta[m], lengths[m], n, n, last[m]))
+              matched = n;
+          $display("ERROR round %0d: table %0d readback of subscriber %0d accepted at cycle %0d, answered at %0d: %08h, not held after %0d to %0d dequeues (held after %0d)",
+                   round, read_table_number[r], members[m], read_accept[r], read_response[r], value, low, high, matched);
+        end
+      end
+      $display("round %0d: %0d readbacks, %0d with a dequeue inside their window, %0d wrong so far",
+               round, read_member.size(), spanned, failures);
+      spanned = 0;
+
+      // queues drained
+      foreach (members[i])
+        write_config(TABLE_RATE, members[i], ALL_ONES_RATE);
+      drain();
+    end
+    expect_true(failures == 0, $sformatf("%0d readbacks returned a value that their field did not hold while they ran", failures));
+    settled = '{members[0], members[1], members[2]};
+    check_settled_tables(settled);
+  endtask
+
+  // Whether a state readback is a value that its field takes between low and
+  // high dequeues of a subscriber that started with full tokens, a deficit
+  // of 0 and a fresh queue. A deficit also takes the values of the visits
+  // that add the quantum before the next copy fits, and none after the last
+  // dequeue, which spends the tokens.
+  function automatic bit state_reachable(int table_number, bit [31:0] value, int quantum_bytes, int lengths[512],
+                                         int low, int high, int last);
+    int tokens;
+    int deficit;
+    int sent;
+    tokens = TOKEN_CEILING;
+    deficit = 0;
+    sent = 0;
+    for (int n = 0; n <= high; n++) begin
+      if (n >= low) begin
+        case (table_number)
+          TABLE_RATE:    if (token_field(value) == tokens) return 1;
+          TABLE_QUANTUM: if (int'(value[15:0]) == deficit) return 1;
+          TABLE_HEAD:    if (value[31:10] == 22'(sent)) return 1;
+          default: ;
+        endcase
+      end
+      if (n == last)
+        break;
+      while (deficit < lengths[n]) begin
+        deficit += quantum_bytes;
+        if (deficit > quantum_bytes + MAX_LENGTH)
+          deficit = quantum_bytes + MAX_LENGTH;
+        if (n >= low && table_number == TABLE_QUANTUM && int'(value[15:0]) == deficit)
+          return 1;
+      end
+      if (n == high)
+        break;
+      deficit -= lengths[n];
+      tokens -= lengths[n];
+      sent += lengths[n];
+    end
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Test: token refill under long visits
+  // ==========================================================================
+
+  // Reference ticks as the timebase counts them
+  longint reference_ticks;
+
+  always @(posedge ref_clk)
+    reference_ticks++;
+
+  // Subscribers 100, 200, 300 and 400 at the largest quantum and rate are
+  // kept backlogged to a class limit of 250 copies, so their visits hold
+  // their shaper words for hundreds of cycles. Subscriber 1 is idle at a
+  // rate of 256, one byte per reference tick, so each refill that it gets
+  // equals the ticks of the sweep step that it credits. Its tokens are read
+  // every 40 cycles for 26,000 cycles.
+  //
+  // A sweep lasts at least 1,024 cycles (324 ticks), so a sweep that credits
+  // nothing leaves a gap between two refills at least that much longer than
+  // the later refill. A gap is judged lost above half of that, which read
+  // spacing and read latency are far below. Over the run, the refills after
+  // the first must add up to the ticks between the first and the last, less
+  // the read spacing and the longest read latency at each end and two ticks
+  // of synchronizer sampling. No span without a refill may reach 1,024
+  // ticks, the longest step that a sweep credits.
+  task automatic test_refill_under_load();
+    localparam int MARKER       = 1;
+    localparam int WINDOW       = 26000;
+    localparam int READ_SPACING = 40;
+    localparam int LOST_TICKS   = 162;
+    localparam int STEP_TICKS   = 1024;
+    int members[4];
+    longint read_accept_ticks[$];
+    longint read_accept[$];
+    longint read_response[$];
+    int read_tokens[$];
+    longint refill_ticks[$];
+    int refill_amount[$];
+    longint word_index;
+    longint base;
+    longint start;
+    longint start_ticks;
+    longint end_ticks;
+    longint last_read;
+    longint latency;
+    longint longest_latency;
+    longint gap;
+    longint span;
+    longint credited;
+    longint allowance;
+    real tick_cycles;
+    int answered;
+    int target;
+    int lost;
+    int longest_lost;
+    bit outstanding;
+    bit [31:0] value;
+    int settled[$];
+
+    members = '{100, 200, 300, 400};
+    tick_cycles = REF_PERIOD_NS / clk_period;
+    set_subscriber(MARKER, 64, 256);
+    foreach (members[i])
+      set_subscriber(members[i], QUANTUM_MAX, ALL_ONES_RATE);
+    set_limit(0, 250 * 64);
+    flush_ingress();
+    step(2600);
+
+    // backlog and reads
+    base = model.read_serial;
+    start = cycle;
+    start_ticks = reference_ticks;
+    last_read = cycle - READ_SPACING;
+    outstanding = 0;
+    answered = 0;
+    target = 0;
+    while (cycle < start + WINDOW) begin
+      if (!outstanding && cycle - last_read >= READ_SPACING) begin
+        word_index = send(read_word(TABLE_RATE, MARKER));
+        read_accept.push_back(-1);
+        read_accept_ticks.push_back(-1);
+        read_response.push_back(-1);
+        outstanding = 1;
+        last_read = cycle;
+      end else if (ingress.size() < 2) begin
+        void'(send(unicast_word(members[target], handle(), 64, 0, 0)));
+        target = (target + 1) % 4;
+      end
+      step(1);
+      if (outstanding && taken_count > word_index) begin
+        read_accept[read_accept.size() - 1] = cycle;
+        read_accept_ticks[read_accept.size() - 1] = reference_ticks;
+        outstanding = 0;
+      end
+      while (answered < read_accept.size() && model.has_response(base + answered)) begin
+        read_response[answered] = cycle;
+        answered++;
+      end
+    end
+    end_ticks = reference_ticks;
+    flush_ingress();
+    while (answered < read_accept.size()) begin
+      wait_response(base + answered, value);
+      read_response[answered] = cycle;
+      answered++;
+    end
+
+    // refills seen between reads
+    longest_latency = 0;
+    foreach (read_accept[i]) begin
+      read_tokens.push_back(token_field(model.responses[base + i]));
+      latency = read_response[i] - read_accept[i];
+      if (latency > longest_latency)
+        longest_latency = latency;
+      if (i > 0)
+        expect_true(read_tokens[i] >= read_tokens[i - 1],
+                    $sformatf("idle subscriber %0d lost tokens, %0d after %0d", MARKER, read_tokens[i], read_tokens[i - 1]));
+      if (i > 0 && read_tokens[i] > read_tokens[i - 1]) begin
+        refill_ticks.push_back(read_accept_ticks[i]);
+        refill_amount.push_back(read_tokens[i] - read_tokens[i - 1]);
+      end
+    end
+    expect_true(refill_ticks.size() >= 2, $sformatf("%0d refills of subscriber %0d in %0d cycles", refill_ticks.size(), MARKER, WINDOW));
+
+    // sweeps without credit
+    lost = 0;
+    longest_lost = 0;
+    for (int i = 1; i < refill_ticks.size(); i++) begin
+      gap = refill_ticks[i] - refill_ticks[i - 1];
+      $display("refill %0d at tick %0d: %0d ticks credited, %0d ticks after the last", i,
+               refill_ticks[i] - start_ticks, refill_amount[i], gap);
+      if (gap - refill_amount[i] > LOST_TICKS) begin
+        lost++;
+        if (gap - refill_amount[i] > longest_lost)
+          longest_lost = int'(gap - refill_amount[i]);
+        $display("ERROR refill %0d: %0d ticks before tick %0d were not credited", i, gap - refill_amount[i],
+                 refill_ticks[i] - start_ticks);
+      end
+    end
+
+    // credit over the run
+    credited = 0;
+    for (int i = 1; i < refill_amount.size(); i++)
+      credited += refill_amount[i];
+    span = refill_ticks[refill_ticks.size() - 1] - refill_ticks[0];
+    allowance = longint'(2.0 * real'(READ_SPACING + longest_latency) / tick_cycles) + 2;
+    $display("FIGURE refill_sweeps_without_credit %0d", lost);
+    $display("FIGURE refill_longest_loss_ticks %0d", longest_lost);
+    $display("FIGURE refill_credit_bytes %0d", read_tokens[read_tokens.size() - 1] - read_tokens[0]);
+    $display("FIGURE refill_window_ticks %0d", end_ticks - start_ticks);
+    $display("refills credit %0d bytes over %0d ticks between the first and the last, allowance %0d",
+             credited, span, allowance);
+    expect_true(lost == 0, $sformatf("%0d sweeps credited subscriber %0d nothing, the longest loss %0d ticks",
+                                     lost, MARKER, longest_lost));
+    expect_true(credited >= span - allowance,
+                $sformatf("subscriber %0d credited %0d bytes in %0d ticks at one byte per tick", MARKER, credited, span));
+    expect_true(refill_ticks[0] - start_ticks < STEP_TICKS && end_ticks - refill_ticks[refill_ticks.size() - 1] < STEP_TICKS,
+                $sformatf("no refill of subscriber %0d for 1,024 ticks at an end of the run", MARKER));
+
+    write_config(TABLE_RATE, MARKER, 0);
+    set_limit(0, LIMIT_CEILING);
+    settled = '{MARKER, members[0], members[1], members[2], members[3]};
+    check_settled_tables(settled);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3683,6 +4273,9 @@ module numbat_tm_tb;
       "tail_readback": test_tail_readback();
       "queue_restart": test_queue_restart();
       "buffer_wrap":   test_buffer_wrap();
+      "ingress_node_wait": test_ingress_node_wait();
+      "readback_in_visit": test_readback_in_visit();
+      "refill_under_load": test_refill_under_load();
       default:         finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
