@@ -3669,9 +3669,11 @@ module numbat_tm_tb;
     flush_ingress();
     step(2600);
     read_table(TABLE_RATE, 0, value);
-    expect_true(token_field(value) == TOKEN_CEILING, $sformatf("subscriber 0 has %0d tokens, 32,767 expected", token_field(value)));
+    expect_true(token_field(value) == TOKEN_CEILING,
+                $sformatf("subscriber 0 has %0d tokens, 32,767 expected", token_field(value)));
     read_table(TABLE_RATE, LAST, value);
-    expect_true(token_field(value) == TOKEN_CEILING, $sformatf("subscriber %0d has %0d tokens, 32,767 expected", LAST, token_field(value)));
+    expect_true(token_field(value) == TOKEN_CEILING,
+                $sformatf("subscriber %0d has %0d tokens, 32,767 expected", LAST, token_field(value)));
 
     // pool filled in subscriber order
     longest = 0;
@@ -3698,7 +3700,8 @@ module numbat_tm_tb;
       expect_true(model.sent_copies[released[i]] == 1,
                   $sformatf("subscriber %0d sent %0d copies, 1 expected", released[i], model.sent_copies[released[i]]));
     read_table(TABLE_STATUS, 0, value);
-    expect_true(value == released.size(), $sformatf("%0d nodes free after the releases, %0d expected", value, released.size()));
+    expect_true(value == released.size(),
+                $sformatf("%0d nodes free after the releases, %0d expected", value, released.size()));
     free_nodes = released.size();
     drops_mark = model.drops;
 
@@ -3874,10 +3877,12 @@ module numbat_tm_tb;
       foreach (members[i]) begin
         read_table(TABLE_RATE, members[i], value);
         expect_true(token_field(value) == TOKEN_CEILING,
-                    $sformatf("round %0d: subscriber %0d has %0d tokens, 32,767 expected", round, members[i], token_field(value)));
+                    $sformatf("round %0d: subscriber %0d has %0d tokens, 32,767 expected",
+                              round, members[i], token_field(value)));
         read_table(TABLE_QUANTUM, members[i], value);
         expect_true(value[15:0] == 0,
-                    $sformatf("round %0d: subscriber %0d has a deficit of %0d, 0 expected", round, members[i], value[15:0]));
+                    $sformatf("round %0d: subscriber %0d has a deficit of %0d, 0 expected",
+                              round, members[i], value[15:0]));
       end
 
       // queues filled past the tokens
@@ -3963,10 +3968,11 @@ module numbat_tm_tb;
         if (done && done_at < 0)
           done_at = cycle;
         if (cycle - start > 30000)
-          finish_fail($sformatf("round %0d: after 30,000 cycles subscribers %0d, %0d and %0d sent %0d, %0d and %0d of %0d, %0d and %0d copies, readback %0d %s",
-                                round, members[0], members[1], members[2], model.sent_copies[members[0]] - mark[0],
-                                model.sent_copies[members[1]] - mark[1], model.sent_copies[members[2]] - mark[2],
-                                last[0], last[1], last[2], read_member.size() - 1, outstanding ? "waiting" : "taken"));
+          finish_fail({$sformatf("round %0d: after 30,000 cycles subscribers %0d, %0d and %0d ", round, members[0],
+                                 members[1], members[2]),
+                       $sformatf("sent %0d, %0d and %0d of %0d, %0d and %0d copies", model.sent_copies[members[0]] - mark[0],
+                                 model.sent_copies[members[1]] - mark[1], model.sent_copies[members[2]] - mark[2],
+                                 last[0], last[1], last[2])});
       end
       while (answered < read_member.size()) begin
         wait_response(base + answered, value);
@@ -3995,8 +4001,10 @@ module numbat_tm_tb;
           for (int n = 0; n <= last[m]; n++)
             if (state_reachable(read_table_number[r], value, quanta[m], lengths[m], n, n, last[m]))
               matched = n;
-          $display("ERROR round %0d: table %0d readback of subscriber %0d accepted at cycle %0d, answered at %0d: %08h, not held after %0d to %0d dequeues (held after %0d)",
-                   round, read_table_number[r], members[m], read_accept[r], read_response[r], value, low, high, matched);
+          $display("%s%s", $sformatf("ERROR round %0d: table %0d readback of subscriber %0d accepted at cycle %0d, ",
+                                     round, read_table_number[r], members[m], read_accept[r]),
+                   $sformatf("answered at %0d: %08h, not held after %0d to %0d dequeues (held after %0d)",
+                             read_response[r], value, low, high, matched));
         end
       end
       $display("round %0d: %0d readbacks, %0d with a dequeue inside their window, %0d wrong so far",
@@ -4008,7 +4016,8 @@ module numbat_tm_tb;
         write_config(TABLE_RATE, members[i], ALL_ONES_RATE);
       drain();
     end
-    expect_true(failures == 0, $sformatf("%0d readbacks returned a value that their field did not hold while they ran", failures));
+    expect_true(failures == 0,
+                $sformatf("%0d readbacks returned a value that their field did not hold while they ran", failures));
     settled = '{members[0], members[1], members[2]};
     check_settled_tables(settled);
   endtask
@@ -4175,7 +4184,8 @@ module numbat_tm_tb;
         refill_amount.push_back(read_tokens[i] - read_tokens[i - 1]);
       end
     end
-    expect_true(refill_ticks.size() >= 2, $sformatf("%0d refills of subscriber %0d in %0d cycles", refill_ticks.size(), MARKER, WINDOW));
+    expect_true(refill_ticks.size() >= 2,
+                $sformatf("%0d refills of subscriber %0d in %0d cycles", refill_ticks.size(), MARKER, WINDOW));
 
     // sweeps without credit
     lost = 0;
