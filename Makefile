@@ -159,7 +159,8 @@ multicast-latency-case: scripts/multicast_latency.sh tests/cases/multicast_laten
 	grep '^MULTICAST LATENCY FAIL' $(MULTICAST_DIR)-case.log
 
 DIRECTED_DIR   = $(BUILD_DIR)/directed_runs
-DIRECTED_RUNS  = tail_readback queue_restart buffer_wrap ingress_node_wait readback_in_visit refill_under_load drr_pairs
+DIRECTED_RUNS  = tail_readback queue_restart buffer_wrap ingress_node_wait readback_in_visit refill_under_load drr_pairs \
+                 drr_pairs_swept
 
 # Directed bench runs beyond the twelve of the sign-off bench
 directed-runs: scripts/directed_runs.sh tb/numbat_tm_tb.sv model/numbat_model_pkg.sv $(VERILOG_FILES)

@@ -1465,29 +1465,40 @@ the review findings that each checks.
        every field of every copy compared with the model.
      - DR-01
    * - Multicast latency script
-     - Runs ``test=multicast`` and tabulates copy k against 11 + k for the
-       three kinds of predecessor, for the repeated-member, short-quantum
-       and 16-member groups, and, as the worst case over members and
-       delays, for a later copy to one member. Fails when a copy misses the
-       bound, or when a figure is missing.
+     - Runs ``test=multicast`` and ``test=multicast_groups`` and tabulates
+       copy k against 11 + k for the three kinds of predecessor, for the
+       repeated-member, short-quantum and 16-member groups, for groups of
+       8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members
+       and an 8-member group that names one member twice, and, as the worst
+       case over members and delays, for a later copy to one member. Fails
+       when a copy misses the bound, or when a figure is missing.
      - DR-06, DR-45, DR-46
    * - Directed runs script
      - Runs ``test=tail_readback`` (TAIL readbacks of a backlogged subscriber
        while its write-backs drain, so that no head address is read and
-       written in one cycle) and ``test=queue_restart`` (copies that restart
-       a queue while a write-back of it waits in the head write buffer, with
-       no drop under the class limits) and ``test=buffer_wrap`` (two
-       write-backs of one subscriber held in the buffer across its wrap, then
-       a copy that fills the queue exactly to its class limit and must be
-       kept) and ``test=held_readback`` (RATE, QUANTUM and HEAD readbacks
-       of three backlogged subscribers at rate 0 while their queues drain,
-       each checked against the tokens, deficits and bytes sent that the
-       copy lengths give between acceptance and response) and
-       ``test=sweep_credit`` (four to ten queues kept full at the largest
-       quantum, with every sweep required to credit an idle subscriber, and
-       shaped members held to their rate). The sign-off bench takes twelve
-       runs, so these run apart.
-     - DR-48, DR-62, DR-63, DR-64, DR-70
+       written in one cycle), ``test=queue_restart`` (copies that restart a
+       queue while a write-back of it waits in the head write buffer, with
+       no drop under the class limits), ``test=buffer_wrap`` (two
+       write-backs of one subscriber held in the buffer across its wrap,
+       then a copy that fills the queue exactly to its class limit and must
+       be kept), ``test=ingress_node_wait`` (quantum-0 subscribers that hold
+       the node pool, 44 releases and appends that leave bank A's FIFO at
+       three and bank B empty with nodes in memory, then twenty copies that
+       must all be enqueued with ``in_ready`` never low for more than 64
+       cycles while nodes are free), ``test=readback_in_visit`` (RATE,
+       QUANTUM and HEAD readbacks of three backlogged subscribers at rate 0,
+       each checked against the tokens, deficit and bytes sent that the copy
+       lengths give between acceptance and response),
+       ``test=refill_under_load`` (four queues kept full at the largest
+       quantum with a class limit of 250 copies, and an idle subscriber at a
+       rate of 256 that must be credited by every sweep and gain its rate)
+       ``test=drr_pairs`` (seven pairs of backlogged subscribers kept at
+       six copies each, quanta of 65 to 1,518 with 60- to 90-byte copies,
+       each at 500 dequeues per 1,000 cycles or more) and
+       ``test=drr_pairs_swept`` (five more pairs with 60- to 128-byte
+       copies, the same bound). The sign-off bench
+       takes twelve runs, so these run apart.
+     - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --

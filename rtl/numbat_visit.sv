@@ -1285,7 +1285,8 @@ module numbat_visit
   logic link_may_issue;
 
   assign link_may_issue = link_valid[0] & (((ready_count + 2'(flight_valid)) <= 2'd1)
-                                           | (((ready_count + 2'(flight_valid)) == 2'd2) & ~run_word_ok & next_ok));
+                                           | (((ready_count + 2'(flight_valid)) == 2'd2) & next_ok
+                                              & (~run_word_ok | run_unfit)));
   assign pick_blocked   = (2'(wait_valid) + 2'(link_valid[0]) + 2'(link_valid[1]) - 2'(link_may_issue)) > 2'd1;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_blocked & pick_stage_free));

@@ -30,7 +30,7 @@ d = json.load(open("design.json"))
 b = d["bench"]
 print(b["top"], d["clocks"][0]["period_ns"], " ".join(d["files"] + b["files"]))')
 
-    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" -Mdir "$out/obj" -o bench \
         "$out"/sky130_sram_*.v "$out/cells.v" $sources > "$out/build.log" 2>&1 \
         || { tail -20 "$out/build.log"; echo "MULTICAST LATENCY FAIL: the bench does not build"; exit 1; }
