@@ -401,52 +401,83 @@ case has not been tested and stays open.
        timebase.
      - Clock report
    * - DR-45
-     - A multicast burst continues only while every ready member holds the
+     - A multicast burst continued only while every ready member held the
        only copy of its queue. An 8-member group to idle subscribers 200 to
-       207 with a unicast copy to 204 accepted 0 to 8 cycles after it:
-       copies 4 to 7 leave at edges 16, 18, 19 and 20 against 15 to 18. A
-       group naming 200 and 202 twice sends copy 4 to the empty subscriber
-       203 at edge 16 against 15, and a member whose quantum is below the
-       copy length ends the burst for the members behind it.
+       207 with a unicast copy to 204 accepted 0 to 8 cycles after it sent
+       copies 4 to 7 at edges 16, 18, 19 and 20 against 15 to 18. A group
+       whose entry 6 names the subscriber of entry 4 sent copies 5 and 7 at
+       edges 20 and 21 against 16 and 18, and a member whose quantum is
+       below the copy length ended the burst for the members behind it.
      - serious
-     - Open. A burst should rest on the copy handed over by the idle bypass
-       rather than on the only copy of the queue. Listed as a miss.
-     - ``test=multicast`` (appended member), multicast latency script
-       (fails)
+     - Fixed. A burst rests on the copy that the idle bypass handed over,
+       which stays marked when later copies join its queue. When the next
+       context holds a copy of the same packet, the visit ends with the
+       handed-over copy and reads no link word, and the copies behind it
+       wait for the subscriber's next visit. A member whose copy does not
+       fit is promoted without a dequeue, and the next member is still
+       decided in the following cycle. Copies 4 to 7 of the first case now
+       leave at 15 to 18, and copies 5 and 7 of the repeated group at 16
+       and 18. The second copy to a member named twice and a copy above its
+       member's quantum are outside the bound.
+     - ``test=multicast``, ``test=multicast_groups``, multicast latency
+       script (passes)
    * - DR-46
-     - In a 16-member group to idle subscribers, the burst reaches its cap
-       of seven decisions, the pick stage cannot issue and the idle bypass
-       of copy 14 is refused. That copy goes round the search, and copies 8
-       to 15 leave at edges 19, 21, 22, 23, 24, 25, 28 and 26 against 19 to
-       26.
+     - Bursts were capped at seven decisions. At the cap the pick stage
+       could not issue, the idle bypass of the next copy was refused, and
+       that copy went round the search, whose offer then refused every
+       later bypass. Copy k of a group of N empty, eligible members left at
+       one decision per two cycles from about copy 16 on: N = 12, copies 9
+       to 11 one edge late; 15, copy 14 at 28 against 25; 24, copy 23 at
+       38 against 34; 32, copy 31 at 54 against 42; 64, copy 63 at 118
+       against 74; 100, copy 99 at 190 against 110.
      - serious
-     - Open. Listed as a miss with these figures.
-     - ``test=multicast`` (16-member group printed), multicast latency
-       script (fails)
+     - Fixed. The cap is removed, so a burst lasts as long as the group's
+       copies arrive. Every copy k leaves within 11 + k for 8, 12, 15, 16,
+       24, 32, 64 and 100 members, the last at 18, 22, 25, 26, 34, 42, 74
+       and 110. No burst is taken while a sweep has run for 2,048 cycles or
+       more, and each copy's pick reads the shaper table, so groups that
+       hold the port for more than 1,024 cycles of one sweep end the bursts
+       of later copies until the sweep ends (a 400-member group sent right
+       after a 512-member group left its copy 399 at 559 against 410).
+     - ``test=multicast_groups``, multicast latency script (passes)
    * - DR-47
-     - Two backlogged subscribers whose visits end on a copy that does not
-       fit: quanta 100 and 64 with 60- and 64-byte copies give 421.1
-       dequeues per 1,000 cycles, quanta of 100 with 60-byte copies 454.6,
-       and quanta 100 and 350 with 60- and 90-byte copies 471.7, against 500.
-       A requeued subscriber is ready three cycles after it leaves, and the
-       other subscriber's one-copy visit lasts two.
+     - Two backlogged, eligible subscribers each kept at six copies, rate
+       65,535. A requeued subscriber was ready three cycles after it left,
+       while the other subscriber's one-copy visit lasted two, so a slot was
+       lost at each change. Quanta 65 and 65 with 64-byte copies gave 336.8
+       dequeues per 1,000 cycles, 65 and 64 gave 366.0, 100 and 64 gave
+       420.5, and the listed cases 421.1, 454.5 and 471.7, against 500.
      - moderate
-     - Open. The first word of a requeued subscriber would have to be read
-       in the cycle in which it leaves. Listed as a miss.
-     - ``test=drr`` (421.0, 454.5 and 471.5 printed)
+     - Fixed. With no other subscriber between the table stage and the
+       ready entries, a visit that ends on a copy that does not fit enters
+       the first ready entry with the link word that it already holds, and
+       a visit that ends on its last dequeue reads its next node in the
+       cycle in which it leaves, as a first-word read. Every case above and
+       a pair at quanta of 1,518 with 64-byte copies give 500.0. A sweep of
+       1,006 pairs with 60- to 128-byte copies on the requeue change alone
+       gave 500.0 for 1,001 and 499.8 for five, and those five give 500.0
+       with the refill change of DR-48; the whole sweep was not run again.
+     - ``test=drr_pairs``, ``test=drr_pairs_swept``, ``test=drr``
    * - DR-48
-     - The sweeper's refill waits while the one-entry mailbox holds a refill
-       for a subscriber that stands in a ready stage behind a long visit.
-       Four backlogged subscribers at the largest quantum with a class limit
-       of 250 copies stretch a sweep to 4,172 cycles (1,319 ticks), and in 5
-       of 21 sweeps no subscriber is credited. The RTL before the DR-28
-       change gives the same figures.
+     - A refill for a subscriber in a ready entry or the second first-word
+       entry stayed in the one-entry mailbox until that subscriber's visit
+       started, and the sweeper waited on the next held subscriber, and on a
+       subscriber in the pick stage while the first-word stage had no room.
+       Four queues kept full at the largest quantum with a class limit of
+       250 copies gave sweeps of up to 3,720 cycles (1,177 ticks), 14 to 17
+       of 24 to 26 sweeps credited an idle subscriber nothing, and it got
+       54% of its rate.
      - serious
-     - Open. The ready and flight contexts should take a waiting refill as
-       the first-word entry and the running visit do. Section 8 states the
-       miss. Listed.
-     - ``test=shaping`` (longest sweep 3,720 cycles or 1,177 ticks, 5 of 18
-       sweeps without credit, printed)
+     - Fixed. The ready entries and the second first-word entry add a
+       refill to their tokens in the cycle after the hand-over, so the
+       mailbox is free again within two cycles (a first ready entry that is
+       promoted leaves it to the running visit). While a pick cannot read
+       its tables for want of room in the first-word stage, the sweeper
+       writes the refill to the table, and an assertion holds that the pick
+       cannot issue in that cycle. The longest sweep is 1,033 cycles (327
+       ticks), and every sweep credits.
+     - ``test=refill_under_load``, ``test=shaping`` (every sweep must
+       credit)
    * - DR-50
      - The refill match for the running subscriber is registered from a
        prediction of the next run slot and mailbox. With no refill handed
@@ -731,3 +762,154 @@ with checks of its own on the buffer.
      - A generic synthesis gave 4,994 gates against 4,909. The placed timing
        of the next run is to show the effect.
      - Next placed run
+
+Review of the ingress, readback, refill and reset repairs
+=========================================================
+
+Eight faults found by driving the block at its ports from the interface
+specification were mended in one round: DR-45 to DR-48 above, and DR-69 to
+DR-73 below. Each directed run was written apart from the RTL and fails on
+the RTL before the round. DR-71 and DR-72 are reset races that a zero-delay
+testbench cannot show, so the structure of the mend and the reason are given.
+DR-74 and DR-75 came up when the mends were merged.
+
+REVIEW_PARAGRAPH
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-69
+     - Quantum-0 subscribers hold all 1,024 nodes, and dequeues then free
+       40 nodes of bank 0 and 4 of bank 1. Five appends take bank 0 nodes
+       and four take bank 1 nodes, which leaves three ready nodes in bank
+       0's FIFO, none in bank 1 and the rest on bank 0's list in memory.
+       Copy forming stops while fewer than four nodes are ready with nodes
+       in memory, but a bank pops only while its FIFO holds two or fewer,
+       so no node is allocated or popped, and ``in_ready`` stays 0 for good
+       with 35 nodes free.
+     - serious
+     - Fixed. While copy forming is held for lack of ready nodes, a bank
+       pops at any FIFO level. The hold reaches the pops through a
+       register, so the link read enables gain no logic level, and a FIFO
+       holds at most four nodes when such a pop is issued and six when its
+       word arrives. Each other hold was checked for a wait that nothing
+       else clears. Four pending pointer writes retire in cycles without a
+       visit decision once the drop stage, with no copy formed, writes no
+       bank. An overflow queue of five moves into its FIFO, which is never
+       empty while the queue holds a node, or, with the FIFO full, is
+       pushed onto the list, since no append writes the bank. The head
+       write buffer drains on port 0 once the drop stage is empty. The
+       initialization ends after 512 cycles. The replication unit's copy
+       slots empty as copies are formed, and a group read returns in two
+       cycles. Configuration and readback words wait for an empty
+       replication unit or drop stage, for the closing stage, pick stage
+       or a fresh link read of the visit, or for a sweep read of the same
+       subscriber, and each of these moves on by itself. Only ``out_ready``
+       held at 0 by the receiver holds a readback response. Decisions in
+       adjacent cycles come in bursts no longer than one group's copies
+       (DR-46), so every hold that waits for a cycle without a decision
+       meets one.
+     - ``test=ingress_node_wait`` (fails on the earlier RTL with ``in_ready``
+       low for 65 cycles while nodes are free, and passes with the longest
+       stall 13 cycles), ``pool_full_copies_per_kcycle`` and
+       ``drained_pool_copies_per_kcycle`` at 1,000.0
+   * - DR-70
+     - A RATE readback of a subscriber in a running visit read the table at
+       its start and substituted the visit's tokens only if the visit still
+       held the subscriber at the response. A write-back in between was
+       missed, and tokens 3,334 were returned where 2,620 to 1,270 were held
+       between acceptance and response. The QUANTUM (deficit) and HEAD
+       readbacks had the same structure, and a HEAD readback that started as
+       a fix-up entered the head write buffer returned the table's stale
+       head word.
+     - serious
+     - Fixed. Each of the three readbacks registers the value that the
+       visit holds (or the fix-up's head word) in the cycle in which its
+       table read is issued, and returns it in place of the table's.
+     - ``test=readback_in_visit`` (8 of 431 readbacks older than the field on
+       the earlier RTL, none now)
+   * - DR-71
+     - A core reset asserted inside the setup window before a QUANTUM write
+       set ``walk_active`` and cleared ``walk_index`` and the visit's selects
+       at once, so the port-0 controls of ``u_drr_mem`` went from the write
+       (mask 1100, the subscriber's address) to the walk's write (mask 0011,
+       address 0) while ``csb0`` and ``web0`` stayed asserted. The macro
+       could write the quantum lanes at a mixed address and mask, so another
+       subscriber kept a quantum that nobody wrote. ``u_shaper_mem`` failed
+       the same way on a RATE write, and ``u_group_mem`` and
+       ``u_fanout_mem`` through the ingress count and dispatch state, which
+       reach their controls through logic alone.
+     - serious
+     - Fixed. A flip-flop after the core reset synchronizer gives a copy of
+       the reset that asserts just after a clock edge (``core_edge_rst_n``).
+       It clears every register in the fan-in of those four macros' port-0
+       pins and starts the walk, so the pins change only after an edge: the
+       visit, the replication, the sweeper but its timebase synchronizers,
+       enqueue stages 1 and 2, and the ingress walk, count, group states and
+       dispatch state (1,525 flip-flops of a generic synthesis). The
+       registers were found by a generic Yosys synthesis and a walk of each
+       pin's cone back to flip-flops, which now finds none on ``core_rst_n``.
+       The copy acts through clear pins, whose paths timing does not trace,
+       so the ingress also holds off every table write while it is asserted.
+       The group read no longer waits for ``in_ready``, which keeps its
+       asynchronous assertion at the port. Head, tail and link contents do
+       not survive a reset and need no change. Left open: a register of the
+       set can load a value that ``core_rst_n`` upset at the last edge before
+       the copy asserts. The write gate covers it only when the copy's
+       flip-flop sees the reset at that edge, which holds while clock skew
+       between them stays below a clear-to-output delay.
+     - None: a zero-delay testbench cannot place a reset in a setup window.
+       ``test=reset_core`` covers the reset at the ports.
+   * - DR-72
+     - ``drop_handle`` was cleared in the asynchronous reset branch of
+       ``drop_valid``. A core reset asserted just before the receiver's
+       sampling edge, while a release is driven, could show ``drop_valid``
+       at 1 with some handle bits already cleared, and the packet buffer
+       would free another packet.
+     - serious
+     - Fixed. ``drop_handle`` is loaded at every edge from the drop stage
+       and has no reset, so between edges it holds the released handle
+       while the reset clears ``drop_valid``. It is data qualified by
+       ``drop_valid``, which the four-state reset simulation checks. The
+       simulation does not list ``drop_handle``, and the handle is known
+       from the first edge in reset because the drop stage's copy register
+       is reset. Its 20 flip-flops become scan flip-flops without reset,
+       like those of the egress word.
+     - Structure of the fix, since zero-delay simulation cannot show the
+       race. Four-state reset simulation (passes).
+   * - DR-73
+     - The SRAM derate of 10% was set on the macros' delay arcs only. The
+       installed timer applies a check derate only when it is given for
+       checks: with one flip-flop into ``addr0[0]`` of the 512x32 macro the
+       library setup time read 0.1030 ns with the delay derate and
+       0.1133 ns with the check derate, and hold -0.0560 against
+       -0.0504 ns. Every check into the ten macros was signed off without
+       the margin that the timing budgets of section 12 take.
+     - moderate
+     - Fixed. The SRAM cells carry the same derate on their setup and hold
+       checks. The layout after this change is timed with it.
+     - Sign-off run of that layout
+   * - DR-74
+     - With the requeue change of DR-47 and the refill hand-over of DR-48
+       together, a decision that ends a visit on a copy that does not fit
+       frees a ready entry, so the pick could issue in the cycle in which
+       the sweeper wrote a refill to the table for a pick it took as
+       blocked, and the pick would read the table beside that write.
+     - serious
+     - Fixed. The sweeper's test for a blocked pick counts the first-word
+       read that such a decision allows.
+     - Assertion in the visit (``test=multicast`` stopped on it)
+   * - DR-75
+     - The bench builds of the directed runs and the multicast latency
+       script did not compile assertions, so no assertion in the RTL was
+       checked by them.
+     - moderate
+     - Fixed. Both builds compile assertions, and every run passes with
+       them.
+     - Directed runs script, multicast latency script

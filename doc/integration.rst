@@ -237,18 +237,12 @@ The block is not signed off. The README's targets table gives each open
 item with its best figure and the run that measured it, and the design
 review gives the open functional cases. At the time of writing they are:
 
-- Setup at ss in the functional mode misses by 0.118 ns on 15 endpoints
-  (run R17), on one chain from the enqueue's bypass check through the
+- Setup at ss in the functional mode missed by 0.118 ns on 15 endpoints
+  (run R17, the RTL of commit 22c9fe9 without the 10% derate on the SRAM
+  checks), on one chain from the enqueue's bypass check through the
   visit's ``drr_port1_address`` registers to the head table's write data.
   Every other timing, electrical, clock, antenna, DRC, LVS and IR check
   of the base revision passes.
-- Multicast copies behind a member with a second copy or a short quantum,
-  and copies 9 to 14 of a 16-member group, leave later than 11 + k cycles
-  (DR-45, DR-46).
-- Two backlogged subscribers whose visits end on a copy that does not fit
-  get 421 to 472 dequeues per 1,000 cycles against 500 (DR-47).
-- With four backlogged subscribers at the largest quantum, 5 of 18 token
-  refill sweeps credit nothing (DR-48).
 - The stepping is not signed off: on the committed chain's database its
   last extracted run read -3.08 ns of setup at ss and 552 pins over its
   limits, with hold met at every corner in both modes (run IT5).

@@ -814,9 +814,9 @@ shows.
        queue holds a node. A full FIFO lets the queue push a node onto the
        list in every cycle, because no append writes the bank.
 
-Decisions in adjacent cycles come only in bursts of bounded length
-(section 3.3), so every one of these holds meets cycles without a visit
-decision.
+Decisions in adjacent cycles come only in bursts no longer than one
+group's copies (section 3.3), so every one of these holds meets cycles
+without a visit decision.
 
 The free count (free nodes in both banks) is kept in a register. When it is zero, the
 copy is dropped and its handle released (DR-20). Waiting for a node in that
@@ -1515,37 +1515,40 @@ the review findings that each checks.
        including the macro pins, IR drop, DRC and LVS.
      - DR-12
 
-The mutants check of sign-off leaves eight survivors on the RTL. Six of them
-cannot change a port, as the table below argues by hand (no formal proof was
-run). Mutants 107 and 109 move one internal SRAM port slot by a cycle, and
-neither has a test or a proof, so both are listed.
+The mutants check of sign-off catches 25 of its 30 mutants over all modules,
+against the 26 required, and 17 of 20 in control logic. Its prover left every
+survivor undecided. Seven of the eight survivors cannot change a port, as the
+table below argues by hand (no formal proof was run), so no test can catch
+them, and the miss over all modules is listed. Mutant 108 moves one internal
+SRAM port slot by a cycle and has neither a test nor a proof.
 
-Mutant 107 issues a head read with the pick stage empty. When head port 1 is
+Mutant 108 issues a head read with the pick stage empty. When head port 1 is
 busy, the read takes the port 0 slot in which the head write buffer would
 drain, so that entry drains a cycle later and a backlogged subscriber's pick
 is refused for longer. In 13 of 40 random runs of an exploratory bench that
-is not part of the project, with two to six backlogged subscribers, the copies of two subscribers then left in swapped order, with
-the same copies and the same order within each queue. The interface
-specification (section 5.3) leaves the order between subscribers free, so no
-check of it is made. Mutant 109 holds back a deferred write in pending slot 5
-to an odd node for a cycle. Reads take that pointer from the pending store
-until it retires, so it could only delay copy forming at the hold of four
-pending writes. No bench run and none of about 470 runs of that exploratory
-bench reached that state.
+is not part of the project, with two to six backlogged subscribers, the
+copies of two subscribers then left in swapped order, with the same copies
+and the same order within each queue (measured on the RTL before DR-69 to
+DR-75, as mutant 107 of that draw). The interface specification (section
+5.3) leaves the order between subscribers free, so no check of it is made.
+
+The table below gives the survivors that cannot change a port.
 
 ======= ============================================ =============================================
 Mutant  Change                                       Reason it cannot change a port
 ======= ============================================ =============================================
+6       visit ``visit_empty_subscriber`` not reset    every reader also needs the reset valid bit
 9       timebase Gray count reset value, bit 8        held only while the running flag, which
                                                      crosses beside it, is 0, and no credit uses
                                                      a sample without the flag
-23, 101 free list ``take_overflow`` factor            differs only with the overflow queue holding
+21, 102 free list ``take_overflow`` factor            differs only with the overflow queue holding
                                                      a node and the ready FIFO empty, a state
                                                      that induction shows unreachable
-26      ingress ``entry_group`` write address, bit 0  affects a placeholder group that is never
+24      ingress ``entry_group`` write address, bit 0  affects a placeholder group that is never
                                                      read while valid
-28      visit ``visit_empty_subscriber`` not reset    every reader also needs the reset valid bit
-102     enqueue ``emit_allowed`` without the walk     no word is accepted while the memory walk
+28      enqueue ``access_queue_read`` without the     the ingress sends no HEAD or TAIL write to
+        write term                                   the enqueue, since neither table is writable
+103     enqueue ``emit_allowed`` without the walk     no word is accepted while the memory walk
                                                      runs, since ``in_ready`` stays 0
 ======= ============================================ =============================================
 
