@@ -773,7 +773,20 @@ the RTL before the round. DR-71 and DR-72 are reset races that a zero-delay
 testbench cannot show, so the structure of the mend and the reason are given.
 DR-74 and DR-75 came up when the mends were merged.
 
-REVIEW_PARAGRAPH
+The round was reviewed by a reviewer who had no part in it and who was given
+the requirements, the change to the RTL, specification, interface
+specification and constraints, and the faults it mends. The reviewer worked
+cases through the RTL and ran the sign-off bench, 80 seeds of
+``test=random`` and probe runs of a multicast group beside refills. The
+review found DR-74 (the sign-off bench stopped on the visit's assertion in
+``test=multicast``, and 27 of 80 random seeds did), which the merged RTL had
+already fixed in the same way, and with that fix every run passed. The
+reviewer checked by reading that every register feeding the port-0 pins of
+the quantum, rate, fan-out and group macros is on the clock-edge reset or
+is an input, that scan holds the new reset inactive, that a free-list pop
+issued while copy forming waits finds room in the FIFO, and that a burst
+ends at the hold for ready nodes, and repeated the derate figures of DR-73.
+Three points were left unchecked and are listed below as DR-76 to DR-78.
 
 .. list-table::
    :header-rows: 1
@@ -913,3 +926,26 @@ REVIEW_PARAGRAPH
      - Fixed. Both builds compile assertions, and every run passes with
        them.
      - Directed runs script, multicast latency script
+   * - DR-76
+     - A RATE readback of a subscriber whose ready entry has already taken
+       a refill returns the table's tokens without that refill, since the
+       refill shows only once the visit of that subscriber starts (section
+       6). Whether the tokens so returned count as held between acceptance
+       and response (interface specification, section 5.2) was not settled.
+     - note
+     - Open. Not tested.
+     - None
+   * - DR-77
+     - The clock-edge reset acts on the SRAM pins through clear pins, whose
+       paths the timing analysis does not trace, so hold at the SRAM pins
+       on the edge after the reset asserts is not checked.
+     - note
+     - Open. The write gate keeps a kept word from being written in that
+       cycle, whatever the other pins do.
+     - None
+   * - DR-78
+     - The requeue path of DR-47 adds a select into the first ready
+       entry's word and context, which lies in the visit loop.
+     - note
+     - Open until the layout of this RTL is timed.
+     - Next placed run

@@ -460,20 +460,15 @@ proc insert_diodes {report nets} {
 # chain's database C15), as a sizing ECO of the base did at 2,055 (run
 # R16e). The first detailed route of the session therefore routes every
 # signal net again from its guides, as the base's repair rounds do; later
-# ones, in the same session, route only the changed nets.
+# ones, in the same session, route only the changed nets. The wires are
+# removed before the first global route, because a new session's global
+# router takes stored wires as blockages and not as usage: on the base's
+# detailed route (run R17d) met1 and met2 kept 574,000 and 531,000 of
+# 880,000 and 813,000 tracks, the logic area read as full (GRT-0115), and
+# changed nets were routed round it.
 set ::routed_in_session 0
 proc route_changed {} {
     set block [ord::get_db_block]
-    if {!$::routed_in_session} {
-        set cleared 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-        puts "First detailed route of the session: every signal net routed again ($cleared nets)"
-        set ::routed_in_session 1
-    }
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -verbose 1} message]
@@ -556,6 +551,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 
     # Repair
+    if {!$::routed_in_session} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "First route of the session: every signal net routed again ($cleared nets)"
+        set ::routed_in_session 1
+    }
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_utilization $::env(MAX_UTILIZATION)
     set hold_args [list -hold -hold_margin [lindex $hold_margin $round-1] -max_utilization $::env(MAX_UTILIZATION)]

@@ -77,11 +77,11 @@ the run or commit that gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Dequeues per 1,000 cycles, 1 to 4 and 64 backlogged subscribers | at least 500 | 499.5, 500, 500, 500, 500 with a quantum of one 64-byte copy (the lone subscriber is held by its tokens), and the same with 1,518 bytes; two subscribers whose visits end on a copy that does not fit get 421.0 to 471.5 | bench, commit 3c7253f, listed miss (DR-47) |
-| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000, 1,000 | bench, commit 3c7253f |
-| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 3c7253f |
-| Multicast copy k latency | 11 + k | 10, 12 to 18 for an 8-member group behind dequeued, ineligible and dropped members; copies 4 to 7 at 16, 18, 19, 20 behind a member with a second copy or a short quantum; copy 14 of a 16-member group at 28 against 25 | bench, commit 3c7253f, listed misses (DR-45, DR-46) |
-| Refill sweep within 1,024 ticks | every sweep credits | 5 of 18 sweeps credit nothing with four backlogged subscribers at the largest quantum (longest 1,177 ticks) | bench, commit 3c7253f, listed miss (DR-48) |
+| Dequeues per 1,000 cycles, 1 to 4 and 64 backlogged subscribers, and pairs | at least 500 | 499.5, 500, 500, 500, 500 with a quantum of one 64-byte copy (the lone subscriber is held by its tokens), and the same with 1,518 bytes; 500.0 for each of twelve pairs of backlogged subscribers (quanta 65 to 1,518, 60- to 128-byte copies) | bench and directed runs `drr_pairs`, `drr_pairs_swept`, commit 50d3463 |
+| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000, 1,000 | bench, commit 50d3463 |
+| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
+| Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
+| Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
 | Setup at ss 1.60 V 100 C, func | met | -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R17, R16, C17, C15, R13 |
 | Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R17 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.021 ns, shift at ff) | R17 |
@@ -89,17 +89,17 @@ the run or commit that gave each (records in `runs/`).
 | Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.98 ns mean, 1.49 ns skew with the useful skew (1.04 ns on R14 without it) | R17, R14 |
 | Port skew at the port registers | 0.5 ns | 0.339 ns at ss | R17 |
 | Clock transition | 150 ps at tt | 136 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R17, R14, R13 |
-| Utilization of the synthesized netlist | 45% | 45.4% (49,422 cells) | synthesis, commit 22c9fe9 (R12) |
+| Utilization of the synthesized netlist | 45% | 45.5% (50,789 cells) | synthesis of R18 |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 49,422 after synthesis, 68,099 placed with buffers, taps, decap and diodes | commit 22c9fe9, R17 |
+| Standard cells | about 36,000 planned | 50,789 after synthesis (R18); 68,099 placed with buffers, taps, decap and diodes on the RTL of commit 22c9fe9 | R18, R17 |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R17 |
 | Power on the workload | reported | 194.3 mW (estimate) | R17 |
 | DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R17 |
 | Antennas | clean | 0 nets (13 on C15 before the ECO's diode rounds, 17 on R15b) | R17 |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | R17 |
-| Bench | every run passes | 12 of 12, and the 3 directed runs beyond the sign-off list (`make directed-runs`) | bench, commit 3c7253f; directed runs, commit c7ef6e0 |
+| Bench | every run passes | 12 of 12, and the 10 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | commit 50d3463 |
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R17 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.56% and 99.28%; 26 of 30 and 16 of 20 | commit 3c7253f |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | commit 50d3463 |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C17: hold met at every corner in both modes (worst +0.035 ns), 1.65% of cells touched, hold buffers 0.46% of the cell area, taps, frozen items, equivalence, DRC, LVS pass; setup -7.10 ns at ss, 473 transition and 18 capacitance pins and 2 antenna nets over, behind changed nets that the global route sent round the logic area (not signed off) | IT-C17 (release run of commit 9dcda85), IT6 |
 
