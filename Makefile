@@ -15,7 +15,7 @@ LOG            = $(BUILD_DIR)/logs
 RUN_STAGE      = mkdir -p $(LOG) $(@D) && STAGE_IN=$< STAGE_OUT=$@ $(TIME) $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 .PHONY: all views synth floorplan place check-floorplan check-floorplan-case early ci-flow image rc-fit clean directed-runs \
-        signoff signoff-run hold-area hold-area-case
+        signoff signoff-run hold-area hold-area-case sram-derate sram-derate-case
 all: place
 
 # ------------------------------------------------------------------------------
@@ -158,6 +158,18 @@ multicast-latency-case: scripts/multicast_latency.sh tests/cases/multicast_laten
 	grep -E '^ineligible +3 +15 +14 +-1 +MISSED' $(MULTICAST_DIR)-case.log
 	grep '^MULTICAST LATENCY FAIL' $(MULTICAST_DIR)-case.log
 
+# The SRAM check derate is pessimistic only with hold constraints at most 0 and
+# setup constraints at least 0, and the check must reject a positive hold.
+sram-derate: scripts/sram_check_derate.py $(ADDITIONAL_LIBS)
+	scripts/sram_check_derate.py $(ADDITIONAL_LIBS)
+
+sram-derate-case: scripts/sram_check_derate.py tests/cases/sram_positive_hold.lib
+	mkdir -p $(BUILD_DIR)
+	if scripts/sram_check_derate.py tests/cases/sram_positive_hold.lib > $(BUILD_DIR)/sram-derate-case.log 2>&1; then \
+	    echo "the derate check passed a positive hold constraint"; exit 1; fi
+	grep -E 'hold constraint 0.02 .* is positive' $(BUILD_DIR)/sram-derate-case.log
+	grep '^SRAM DERATE FAIL' $(BUILD_DIR)/sram-derate-case.log
+
 DIRECTED_DIR   = $(BUILD_DIR)/directed_runs
 DIRECTED_RUNS  = tail_readback queue_restart buffer_wrap ingress_node_wait readback_in_visit refill_under_load drr_pairs \
                  drr_pairs_swept
@@ -182,7 +194,8 @@ ci:
 	( $(MAKE) --no-print-directory directed-runs > $(LOG)/ci_directed.log 2>&1; echo $$? > $(LOG)/ci_directed.rc ) & \
 	status=0; \
 	for step in ci-flow check-floorplan-case xcheck xcheck-case "early EARLY_DB=$(PLACE_DIR)/3_2_stitched.odb" \
-	            "scan-shift SCAN_NETLIST=$(PLACE_DIR)/3_2_stitched.v" "scan-shift-case SCAN_NETLIST=$(PLACE_DIR)/3_2_stitched.v"; do \
+	            "scan-shift SCAN_NETLIST=$(PLACE_DIR)/3_2_stitched.v" "scan-shift-case SCAN_NETLIST=$(PLACE_DIR)/3_2_stitched.v" \
+	            sram-derate sram-derate-case; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "ci step passed: $$step"; passed=$$((passed + 1)); \
 	    else echo "ci step failed: $$step"; failed=$$((failed + 1)); status=1; fi; \
 	done; \
@@ -233,7 +246,7 @@ signoff:
 	            xcheck xcheck-case check-floorplan check-floorplan-case \
 	            "clock-report FLOW_VARIANT=base" "clock-report FLOW_VARIANT=it" \
 	            "hold-area FLOW_VARIANT=it" "hold-area-case FLOW_VARIANT=it" multicast-latency multicast-latency-case \
-	            directed-runs; do \
+	            directed-runs sram-derate sram-derate-case; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "signoff step passed: $$step"; passed=$$((passed + 1)); \
 	    else echo "signoff step failed: $$step"; failed=$$((failed + 1)); status=1; fi; \
 	done; \

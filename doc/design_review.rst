@@ -906,8 +906,12 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
        the margin that the timing budgets of section 12 take.
      - moderate
      - Fixed. The SRAM cells carry the same derate on their setup and hold
-       checks. The layout after this change is timed with it.
-     - Sign-off run of that layout
+       checks. Every hold constraint of both SRAM models is negative, so the
+       0.90 early derate makes the hold checks stricter. The sign-off
+       command's constraint check reads it as a derate that helps, which is
+       kept open as a fault of the command.
+     - ``make sram-derate`` (and its failing case); sign-off run of the
+       next layout
    * - DR-74
      - With the requeue change of DR-47 and the refill hand-over of DR-48
        together, a decision that ends a visit on a copy that does not fit

@@ -17,63 +17,40 @@ height.
 
 ## Status
 
-The design is **not signed off**. The best run is **R17**
-(`runs/route_r17.rst`): the RTL of commit 22c9fe9, placement at a density
-of 0.35, long register clock leaves regrouped at the tree (R14), two
-rounds of the repair on the routed extraction (useful skew at the clock
-pins of registers and SRAM ports that miss setup, long nets split by place,
-data path and hold repair, a detailed route of every signal net from the
-guides, one diode round), and at the end of the second round an ECO in
-passes on the round's own extraction, in the routing session: each pass
-clocks late registers later where their launched paths and hold allow,
-resizes drivers over a limit and repairs setup by sizing and pin swaps,
-routes only the changed cells' nets again and runs diode rounds, and the
-stage keeps the best extracted state. Signed off with `--record`: 28
-checks passed, and the one open class is
+The design is **not signed off**. The present RTL mends four functional
+misses and four faults found at the ports (review findings DR-45 to DR-48
+and DR-69 to DR-75): an ingress that stopped for good with free nodes left,
+state readbacks older than their request, multicast copies later than
+11 + k, two backlogged subscribers below one dequeue every two cycles,
+refill sweeps that lost their credit, a core reset that could change a kept
+quantum, rate or group word, and a drop handle cleared with its valid bit.
+The constraints now derate the SRAM setup and hold checks by 10%, as their
+arcs. Every bench run, directed run and function figure below is of this
+RTL, and the one function check that misses is mutants (25 of 30 against
+26), whose five survivors over all modules cannot change a port.
 
-- setup at ss in func: -0.118 ns on 15 endpoints (-0.8 ns in all). The
-  worst paths form one chain, from the enqueue's bypass check through the
-  visit's `drr_port1_address` registers and its decision to the head
-  table's write data, so the middle registers have no slack to lend and
-  the head table's clock already sits at the late end of its window. Each
-  pass's reroute moves the extracted slack by up to 0.25 ns against its
-  estimate (the last pass estimated +0.051 ns and read -0.183 ns).
+The present RTL is not yet laid out to sign-off. Run R18 takes it through
+the committed flow from synthesis; the figures of its stages are in the run
+table. The layout figures below are of run R17, the RTL of commit 22c9fe9
+with the older constraints: 28 sign-off checks passed, and the one open
+class was setup at ss in func, -0.118 ns on 15 endpoints on a chain from
+the enqueue's bypass check through the visit's `drr_port1_address`
+registers to the head table's write data. No pin was over a transition or
+capacitance limit, no net over the antenna ratio, hold was met at every
+corner in both modes, and DRC, LVS, IR drop, gate-level simulation and
+equivalence passed.
 
-No pin is over a transition or capacitance limit and no net over the
-antenna ratio. Hold is met at every corner in both modes (worst +0.021 ns,
-shift at ff), the clock transition is met (136 ps at tt), and DRC, LVS, IR
-drop, bench, coverage, mutants, gate-level simulation and equivalence
-pass. The path there: R13 read -0.656 ns with 37 clock pins over the clock
-transition; R14 regrouped the long clock leaves and met it; the repair
-stage routes every net again and converges (R13r2); R15 and R15b added the
-useful skew and the long-net split (-0.298 and -0.283 ns); C15 read
--0.258 ns; R16 added one sizing pass at the end (-0.186 ns); R17 made it
-passes with useful skew. The committed chain of commit 9dcda85 was run
-from synthesis in one command (C17, the release run) and repeated R14, C15
-and R16 stage by stage, to R16's sign-off figures; R17 ran the committed
-scripts from C17's first repair round.
-
-The industrial stepping is not signed off. Its ECO now routes every signal
-net again in its first detailed route, since a new session's router stalls
-on the saved wires (IT4). Run IT5 on C15's database routed both rounds that
-way to 0 violations and met hold with 60 ps of uncertainty everywhere,
-touching 1.66% of the cells, but its extraction read -3.08 ns at ss and
-552 pins over the stepping's limits, since its new nets came out of the
-router far longer than their estimate. The cause showed on the release
-run's stepping (on C17's base, -7.13 ns after its first round): its global
-route held back 20% of met1 and met2 while it read the base's stored
-routes, found the logic area full and sent changed nets round it, one
-three-pin net through the south edge band at 0.58 pF. The stepping now
-routes with every track available, as the base's repair rounds do. On R17
-(run IT6) that took the total negative slack after the first round from
--2,192 to -180 ns, but 59 changed nets still came out at over twice their
-estimate (the worst at 0.81 pF, -7.85 ns), and why the stepping's global
-route still reads the logic area as full is open. The release run's
-sign-off of the stepping on C17 met hold with 60 ps at every corner in both
-modes on 1.65% of the cells, and left setup, transition and capacitance
-open behind those nets, and 2 antenna nets. The table
-gives the specification's targets against the latest measured results and
-the run or commit that gave each (records in `runs/`).
+The industrial stepping is not signed off. On the release run's base (C17)
+its ECO met hold with 60 ps at every corner in both modes on 1.65% of the
+cells, and left setup at -7.10 ns with 473 transition and 18 capacitance
+pins over, behind changed nets that its global route sent round the logic
+area. The cause is found: a new session's global router takes the stored
+wires as blockages and not as usage, so the logic area read as full. The
+stepping now removes the signal wires before its first global route, as it
+already routed every net again in its first detailed route; this is not yet
+measured on a full stepping run. The table gives the specification's
+targets against the latest measured results and the run or commit that
+gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,7 +59,7 @@ the run or commit that gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
 | Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
-| Setup at ss 1.60 V 100 C, func | met | -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R17, R16, C17, C15, R13 |
+| Setup at ss 1.60 V 100 C, func | met | RTL of commit 22c9fe9 without the SRAM check derate: -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R17, R16, C17, C15, R13 |
 | Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R17 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.021 ns, shift at ff) | R17 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R17, R16 |
@@ -105,11 +82,9 @@ the run or commit that gave each (records in `runs/`).
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-setup after routing (-0.118 ns on the chain through the visit's
-`drr_port1_address`, where each reroute of the ECO's changed nets moves
-the slack by more than the sizing gains); the
-multicast and requeue cases DR-45 to DR-47; the refill stall DR-48; and the
-stepping ECO on a base that meets its targets.
+the layout and sign-off of the present RTL, setup after routing (-0.118 ns
+on R17), the mutants figure, and the stepping ECO on a base that meets its
+targets.
 
 ## Documents
 
@@ -134,11 +109,19 @@ project's floorplan and scan check and its rejection of a faulty case
 netlist and its rejection of an unreset run (`make xcheck xcheck-case`),
 `signoff run --early` on the stitched database, and the scan shift simulation
 of every chain of the stitched netlist with its rejection of a broken chain
-(`make scan-shift scan-shift-case`), and the directed bench runs beyond the
-sign-off list (`make directed-runs`), which failed on the RTL of commit baa3f6b
-before the head write buffer fixes. It took 27 minutes (9 steps passed) on a
-clean clone of commit 6cf31e1 on 15 cores, beside a stepping run of the flow
-(23 minutes for commit 9dcda85 alone).
+(`make scan-shift scan-shift-case`), the sign check of the SRAM setup and hold
+constraints with its rejection of a positive hold (`make sram-derate
+sram-derate-case`), and the directed bench runs beyond the sign-off list
+(`make directed-runs`, built with assertions). The directed runs
+`ingress_node_wait`, `readback_in_visit`, `refill_under_load`, `drr_pairs` and
+`drr_pairs_swept` failed on the RTL of commit 488e087 and pass on the present
+RTL.
+
+The sign-off command's constraint check reads the 0.90 early derate on the SRAM
+checks as a derate that helps. Every hold constraint of both SRAM models is
+negative, so that derate makes the hold checks stricter, and the item is kept
+open in `signoff/pending` as a fault of the command (`tool:`), with
+`make sram-derate` standing in.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base revision
 to GDS and its hand-off views, the stepping ECO on the base's routed database
@@ -148,8 +131,9 @@ checks of what the command does not measure: scan shift through every chain,
 the four-state reset check, the floorplan and scan check, clock skew and
 insertion delay at each corner (`make clock-report`), the stepping's
 hold-buffer area (`make hold-area`) and the multicast copy-k latency
-(`make multicast-latency`), each with its failing case, and the directed
-bench runs (`make directed-runs`). The stepping is built
+(`make multicast-latency`), the sign of the SRAM constraints
+(`make sram-derate`), each with its failing case, and the directed bench runs
+(`make directed-runs`). The stepping is built
 after the base revision's sign-off run, whose parasitics its ECO reads. It
 took 7 hours 11 minutes at 8 threads for commit 9dcda85 (run C17). Of its
 17 steps 15 passed, and the stepping's sign-off and the multicast latency
