@@ -1537,18 +1537,18 @@ The table below gives the survivors that cannot change a port.
 ======= ============================================ =============================================
 Mutant  Change                                       Reason it cannot change a port
 ======= ============================================ =============================================
-6       visit ``visit_empty_subscriber`` not reset    every reader also needs the reset valid bit
-9       timebase Gray count reset value, bit 8        held only while the running flag, which
+6       visit ``visit_empty_subscriber`` not reset   every reader also needs the reset valid bit
+9       timebase Gray count reset value, bit 8       held only while the running flag, which
                                                      crosses beside it, is 0, and no credit uses
                                                      a sample without the flag
-21, 102 free list ``take_overflow`` factor            differs only with the overflow queue holding
+21, 102 free list ``take_overflow`` factor           differs only with the overflow queue holding
                                                      a node and the ready FIFO empty, a state
                                                      that induction shows unreachable
-24      ingress ``entry_group`` write address, bit 0  affects a placeholder group that is never
+24      ingress ``entry_group`` write address, bit 0 affects a placeholder group that is never
                                                      read while valid
-28      enqueue ``access_queue_read`` without the     the ingress sends no HEAD or TAIL write to
+28      enqueue ``access_queue_read`` without the    the ingress sends no HEAD or TAIL write to
         write term                                   the enqueue, since neither table is writable
-103     enqueue ``emit_allowed`` without the walk     no word is accepted while the memory walk
+103     enqueue ``emit_allowed`` without the walk    no word is accepted while the memory walk
                                                      runs, since ``in_ready`` stays 0
 ======= ============================================ =============================================
 

@@ -586,3 +586,43 @@ deciding runs follow the table.
      - --
      - 49%
      - ``route_r17.rst``
+   * - R17d
+     - RTL of commit 22c9fe9 with the 10% derate on the SRAM checks (commit 5108da4)
+     - detailed route, not repaired
+     - -0.773 (global route)
+     - -78.2
+     - 0.052
+     - 0
+     - 0
+     - 50%
+     - ``route_r18.rst``
+   * - IT7a
+     - stepping ECO with the stored wires in place at its global route (commit 5108da4) on R17d
+     - first round, stopped in its detailed route
+     - -0.688 (placed)
+     - -37.4
+     - 0.040
+     - congestion (GRT-0115)
+     - --
+     - 50%
+     - ``route_r18.rst``
+   * - IT7
+     - stepping ECO with the wires removed before its first global route (commit 5a0fb19) on R17d
+     - first round detailed route, 0 violations, diode rounds
+     - -0.688 (placed)
+     - -37.4
+     - 0.040
+     - no warning
+     - 0
+     - 50%
+     - ``route_r18.rst``
+   * - R18
+     - RTL and constraints of commit 50d3463 (DR-45 to DR-48, DR-69 to DR-75), 50,789 cells
+     - first repair round routed and extracted
+     - -0.189
+     - -1.1
+     - 0.029
+     - 0
+     - 0
+     - 49%
+     - ``route_r18.rst``

@@ -30,8 +30,10 @@ RTL, and the one function check that misses is mutants (25 of 30 against
 26), whose five survivors over all modules cannot change a port.
 
 The present RTL is not yet laid out to sign-off. Run R18 takes it through
-the committed flow from synthesis; the figures of its stages are in the run
-table. The layout figures below are of run R17, the RTL of commit 22c9fe9
+the committed flow from synthesis; after its first repair round its
+extraction read -0.189 ns of setup at ss (against -0.258 ns after both
+rounds on the earlier RTL), and the record (`runs/route_r18.rst`) gives its
+stages. The layout figures below are of run R17, the RTL of commit 22c9fe9
 with the older constraints: 28 sign-off checks passed, and the one open
 class was setup at ss in func, -0.118 ns on 15 endpoints on a chain from
 the enqueue's bypass check through the visit's `drr_port1_address`
@@ -59,7 +61,7 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
 | Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
-| Setup at ss 1.60 V 100 C, func | met | RTL of commit 22c9fe9 without the SRAM check derate: -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R17, R16, C17, C15, R13 |
+| Setup at ss 1.60 V 100 C, func | met | present RTL and constraints: -0.189 ns on the extraction after the first repair round (R18; its second round, ECO and sign-off are not yet recorded); RTL of commit 22c9fe9 without the SRAM check derate: -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R18, R17, R16, C17, C15, R13 |
 | Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R17 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.021 ns, shift at ff) | R17 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R17, R16 |
