@@ -93,13 +93,28 @@ its own extraction in place of a sign-off run) once with the earlier order
    * - Detailed route of every net: violations after iteration 0, at end
      - 62,107, not reached (stopped)
      - 68,620, 0
-   * - Nets over the antenna ratio that the base meets, diode rounds 0 and 1
+   * - Nets over the antenna ratio that the base meets, diode rounds 0 to 2
      - not reached
-     - 165, 11
+     - 165, 11, 3
+   * - Routed extraction: setup WNS / TNS at ss (base -0.687 / -40.4 ns)
+     - not reached
+     - -0.884 / -52.3 ns
+   * - Changed nets routed at over twice their estimate, endpoints worse
+       than the base
+     - not reached
+     - 7, 64
+   * - Hold, every corner and mode
+     - not reached
+     - met (worst +0.035 ns, ff)
 
-IT7a was stopped in its detailed route to free the cores. The routed
-extraction of IT7, and with it how far its changed nets now stay within
-their estimate, was not reached when this record was written.
+IT7a was stopped in its detailed route to free the cores. On the same
+kind of first round, with the wires in place, IT6 on R17 had 59 changed nets
+at over twice their estimate and read -7.852 ns, and IT-C17 on C17 read
+-7.132 ns (``route_r17.rst``). With the wires removed first, the first round
+costs 0.2 ns against its base on R17d, whose base is not repaired (2,968
+pins over the stepping's 1.0 ns transition before the ECO, 477 after its
+first round). IT7's second round had not ended when this record was
+written.
 
 The base's repair rounds also route their changed nets globally with the
 stored wires in place, and remove the wires only afterwards. Whether that

@@ -608,10 +608,10 @@ deciding runs follow the table.
      - ``route_r18.rst``
    * - IT7
      - stepping ECO with the wires removed before its first global route (commit 5a0fb19) on R17d
-     - first round detailed route, 0 violations, diode rounds
-     - -0.688 (placed)
-     - -37.4
-     - 0.040
+     - first round routed and extracted: 7 changed nets at over twice their estimate
+     - -0.884
+     - -52.3
+     - 0.035
      - no warning
      - 0
      - 50%

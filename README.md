@@ -49,8 +49,11 @@ pins over, behind changed nets that its global route sent round the logic
 area. The cause is found: a new session's global router takes the stored
 wires as blockages and not as usage, so the logic area read as full. The
 stepping now removes the signal wires before its first global route, as it
-already routed every net again in its first detailed route; this is not yet
-measured on a full stepping run. The table gives the specification's
+already routed every net again in its first detailed route. On an
+unrepaired base (run IT7, first round only) its changed nets then came out
+within twice their estimate but for 7, and setup moved by 0.2 ns against
+the base, where the earlier order lost over 6 ns (IT6, IT-C17); a full
+stepping run on a closed base is still to come. The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
 
