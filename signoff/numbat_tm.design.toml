@@ -31,6 +31,11 @@ scheme = "synchroniser"
 from = ["u_timebase.count_gray", "u_timebase.running"]
 reason = "Gray-coded timebase count and its running flag, each bit through a two-stage synchronizer into clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.count[15]"]
+reason = "top bit of the Gray-coded timebase count, which synthesis merges with the equal top bit of the binary count, through its two-stage synchronizer into clk"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
