@@ -7,25 +7,25 @@ ROUTE_DIR      = $(BUILD_DIR)/route
 FINAL_DIR      = $(BUILD_DIR)/final
 HANDOFF_DIR    = $(BUILD_DIR)/handoff
 CLOCK_DIR      = $(BUILD_DIR)/reports/clock
-# The final database is the second round of the repair on the routed
-# extraction (5_4_repair.odb, each round with useful skew, long nets split,
-# data path and hold repair, a detailed route of every signal net and one
-# diode round), which ends with passes of a skew and sizing ECO on its own
-# extraction, and for the stepping its ECO. One round (run R15) left setup
-# at -0.298 ns on the extraction and two without the ECO (R15b) -0.283 ns,
-# since the estimate of the nets that a round makes read about 0.2 to 0.3 ns
-# optimistic; the ECO makes no data net (unless it must repair hold) and
-# keeps its best extracted state.
-# The stepping's routed database is its ECO's (5_2_route.odb). ROUTED_DB
-# selects another database.
+# The base's routed database comes from two repair rounds on the routed
+# extraction (5_3_repair.odb, 5_4_repair.odb), each with useful skew, long
+# nets split, data path and hold repair, a detailed route of every signal
+# net and one diode round, and from a last stage that sizes the cells on
+# the paths still short of setup (5_5_size.odb). The second round and the
+# last stage end with passes of a skew and sizing ECO on their own
+# extraction, which keep the best extracted state. One round (run R15) left
+# setup at -0.298 ns and two (R15b) -0.283 ns, since the estimate of the
+# nets that a round makes read about 0.2 to 0.3 ns optimistic; sizing makes
+# no new net. The stepping's routed database is its ECO's (5_2_route.odb).
+# ROUTED_DB selects another database.
 ifeq ($(FLOW_VARIANT),it)
 ROUTED_DB      ?= $(ROUTE_DIR)/5_2_route.odb
 else
-ROUTED_DB      ?= $(ROUTE_DIR)/5_4_repair.odb
+ROUTED_DB      ?= $(ROUTE_DIR)/5_5_size.odb
 endif
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route route-repair route-repair2 final gds route-image clock-report handoff
+.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -42,6 +42,7 @@ grt: $(ROUTE_DIR)/5_1_grt.odb
 route: $(ROUTE_DIR)/5_2_route.odb
 route-repair: $(ROUTE_DIR)/5_3_repair.odb
 route-repair2: $(ROUTE_DIR)/5_4_repair.odb
+route-size: $(ROUTE_DIR)/5_5_size.odb
 
 $(ROUTE_DIR)/5_1_grt.odb: $(CTS_DIR)/4_cts.odb flow/scripts/global_route.tcl
 	$(RUN_STAGE) flow/scripts/global_route.tcl 2>&1 | tee $(LOG)/5_1_grt.log
@@ -71,6 +72,13 @@ $(ROUTE_DIR)/5_4_repair.odb: private export ROUTE_ECO = 1
 $(ROUTE_DIR)/5_4_repair.odb: private export OPENROAD := $(OPENROAD)
 $(ROUTE_DIR)/5_4_repair.odb: $(ROUTE_DIR)/5_3_repair.odb $(ROUTE_DIR)/5_3_repair_slow.spef flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/reroute.tcl flow/scripts/extract.tcl
 	$(RUN_STAGE) flow/scripts/route_repair.tcl 2>&1 | tee $(LOG)/5_4_repair.log
+
+# Path sizing on the extraction of the second round, in a session of its own,
+# which ends with the same ECO.
+$(ROUTE_DIR)/5_5_size.odb: private export ROUTE_ECO = 1
+$(ROUTE_DIR)/5_5_size.odb: private export OPENROAD := $(OPENROAD)
+$(ROUTE_DIR)/5_5_size.odb: $(ROUTE_DIR)/5_4_repair.odb $(ROUTE_DIR)/5_4_repair_slow.spef flow/scripts/route_size.tcl flow/scripts/route_eco.tcl flow/scripts/reroute.tcl flow/scripts/extract.tcl
+	$(RUN_STAGE) flow/scripts/route_size.tcl 2>&1 | tee $(LOG)/5_5_size.log
 
 endif
 

@@ -148,8 +148,10 @@ check failed on listed misses.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make route-repair` and `make route-repair2` (the
 first and second rounds of the repair on the routed extraction, the second
-ending with the ECO in passes on its own extraction; `make final` takes the
-second, and `ROUTED_DB=...` selects another database), `make final`,
+ending with the ECO in passes on its own extraction), `make route-size` (the
+sizing of the cells on the paths still short of setup, which ends with the
+same ECO; `make final` takes it, and `ROUTED_DB=...` selects another
+database), `make final`,
 `make handoff`, `make image` (placement picture), `make route-image` (routed
 picture), and `make rc-fit`, which fits the flow's wire RC to a routed run's
 sign-off extraction. Results go to `build/numbat_tm-base/`
