@@ -1200,6 +1200,14 @@ registers keep their clocks. Run R15 clocked 180 registers later in this way,
 most of them the access data registers of the enqueue and search and the
 free list's counts.
 
+Endpoints that stay short of setup after both repair rounds are closed by
+sizing alone, on the second round's extraction. Each combinational cell on
+the worst path of an endpoint under 0.10 ns is tried at every larger drive
+of its family, and a size is kept where the endpoint gains, no other
+endpoint falls below the worst slack and hold keeps 0.02 ns. Run R19 resized
+46 cells in this way, most of them the mux2_1 cells ahead of the ingress
+port registers, which the port skew leaves no room to clock later.
+
 A gated register sees the clock through its gate and the gate's tree, about
 three buffer stages at the slow corner. The gate tree is two levels
 shallower than the register tree and has no tap, so gated and free
