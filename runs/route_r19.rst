@@ -163,3 +163,94 @@ and ingress bits 16 and 18 (+0.06 ns).
 The router still wrote a few congestion markers to files with unreadable
 names in the working folder, here and in run R18, since the ECO's passes
 pass names made for one call. Those files are not read by anything.
+
+3. R19 sign-off
+===============
+
+``make final handoff`` and ``make signoff-run`` on R19 (the pending list of
+commit f75b470, which still held the setup row) gave SIGNOFF FAIL with 26
+checks passed. The one failed item was the pending list itself:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 493 s
+           fail pending/*: nothing fails under the pending row numbat_tm:slack: remove the row
+   OPEN  sdc          21 of 23 items passed, 635 s
+   OPEN  mutants      1 of 2 items passed, 1174 s
+   PASS  lvs          11 of 11 items passed, 1141 s
+   PASS  drc          3 of 3 items passed, 1916 s
+
+The row is removed, and ``signoff run --only slack`` with the new list
+passed (42 of 42 items). Every check of the base revision therefore passes
+except the two listed ones: the mutants (25 of 30 against 26) and the
+command's reading of the SRAM check derate (``tool:``). The figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R18
+     - R19
+   * - Setup WNS at ss, func (ns)
+     - -0.079 (7 endpoints)
+     - +0.044 (``u_head_mem`` ``din0``)
+   * - Setup WNS at tt and ff, func; ss in shift (ns)
+     - +3.750, +4.353; +8.242
+     - +3.714, +4.364; +8.240
+   * - Hold WNS, worst corner and mode (ns)
+     - +0.043 (ff)
+     - +0.044 (ff)
+   * - Placed cells, cell area (um2), utilization
+     - 69,200; 564,229; 49.4%
+     - 69,392; 564,992; 49.4%
+   * - Clock latency, skew, port skew at ss (ns); clock slew (ps)
+     - 3.963, 1.045, 0.471; 130
+     - 3.965, 1.067, 0.465; 127
+   * - IR drop, power
+     - 0.70% (12.5 mV), 192.1 mW
+     - 0.70% (12.5 mV), 192.1 mW
+   * - DRC, LVS, router violations, antenna nets
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+
+The power figure rests on the SRAMs' typical-only Liberty and is an
+estimate, as are the paths that touch the macros.
+
+4. The stepping on repaired bases (IT8, IT9, IT10)
+==================================================
+
+IT8 ran the stepping of commit 5a0fb19 (wires removed before its first
+global route) on R18 at 4 threads, with R18's sign-off parasitics. It is
+the first stepping run on a base that went through the repair rounds.
+Setup at ss in func, from its summary:
+
+.. code-block:: text
+
+   base          func_ss_100C_1v60     setup WNS   -0.079 ns  TNS     -0.179 ns  hold WNS    0.134 ns
+   round1/routed func_ss_100C_1v60     setup WNS   -0.124 ns  TNS     -0.295 ns  hold WNS    0.147 ns
+   round1/routed pins over a slew, capacitance or fanout limit: 607
+
+The first round changed 844 cells and routed every signal net again; 4
+changed nets came out at over twice their estimate (IT7: 7, IT6: 59), and 4
+endpoints fell below the base, which the second round's sizing took to
++0.010 to +0.280 ns on its estimate; that round was not routed. Hold was met at every corner and mode. The transition
+limit of 1.0 ns was the miss: the base had 3,156 pins over it, and 436 to
+607 stayed after each round. IT8 was stopped in its second round, once R19
+had closed the base.
+
+IT9 ran the same script on R19 (parasitics from ``signoff run --only
+parasitics`` on R19's final database). Its first round again left 436 pins
+over 1.0 ns after ``repair_design``. A probe that ran the same
+``repair_design`` on R19 with the stepping's limits left 382, of which 307
+were scan-enable pins (``SCE``) behind buf_2 fan-out buffers such as
+``place30468`` (1.17 ns with 12 loads) and 46 were antenna diode pins on
+nets behind buf_16 drivers. ``repair_design`` did not change those nets.
+Resizing the driver of each net still over a limit, up to three sizes,
+brought the probe to 19 pins, and splitting the loads of the rest behind
+buf_4 cells to 1. The stepping now has that step after ``repair_design``
+(commit 58ab785), and IT9 was stopped in its first detailed route.
+
+IT10 runs the stepping of commit 58ab785 on R19 at 8 threads. Its first
+round resized 25 drivers and added 13 buffers after ``repair_design``, and
+left 5 pins over a limit on its estimate (IT9: 436).

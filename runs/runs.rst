@@ -618,11 +618,31 @@ deciding runs follow the table.
      - ``route_r18.rst``
    * - R18
      - RTL and constraints of commit 50d3463 (DR-45 to DR-48, DR-69 to DR-75), 50,789 cells
-     - first repair round routed and extracted
-     - -0.189
-     - -1.1
-     - 0.029
+     - signed off: crossings failed (one unlisted name), setup open
+     - -0.079
+     - -0.18
+     - 0.043
      - 0
      - 0
      - 49%
-     - ``route_r18.rst``
+     - ``route_r18.rst``, ``route_r19.rst``
+   * - R19a
+     - path sizing stage (commit 497f57b, before its report-name fix) on R18's second round
+     - ECO pass 1 stopped (ODB-0269); state 0 extracted
+     - +0.014
+     - 0
+     - 0.043
+     - no warning
+     - 0
+     - 49%
+     - ``route_r19.rst``
+   * - R19
+     - path sizing stage (commit 497f57b) on R18's second round
+     - signed off: every check passes but mutants and the derate reading (both listed)
+     - +0.044
+     - 0
+     - 0.044
+     - no warning
+     - 0
+     - 49%
+     - ``route_r19.rst``

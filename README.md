@@ -8,9 +8,9 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R17](runs/img/numbat_tm_route_r17.png)
+![Routed design, run R19](runs/img/numbat_tm_route_r19.png)
 
-The picture shows met1 to met3 of run R17's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R19's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them, spread under columns 2 to 4 over the band's full
 height.
@@ -29,18 +29,16 @@ arcs. Every bench run, directed run and function figure below is of this
 RTL, and the one function check that misses is mutants (25 of 30 against
 26), whose five survivors over all modules cannot change a port.
 
-The present RTL is not yet laid out to sign-off. Run R18 takes it through
-the committed flow from synthesis; after its first repair round its
-extraction read -0.189 ns of setup at ss (against -0.258 ns after both
-rounds on the earlier RTL), and the record (`runs/route_r18.rst`) gives its
-stages. The layout figures below are of run R17, the RTL of commit 22c9fe9
-with the older constraints: 28 sign-off checks passed, and the one open
-class was setup at ss in func, -0.118 ns on 15 endpoints on a chain from
-the enqueue's bypass check through the visit's `drr_port1_address`
-registers to the head table's write data. No pin was over a transition or
-capacitance limit, no net over the antenna ratio, hold was met at every
-corner in both modes, and DRC, LVS, IR drop, gate-level simulation and
-equivalence passed.
+The base revision of the present RTL is laid out by the committed flow
+(run R19: run R18 from synthesis to its second repair round, and then the
+path sizing stage). Its sign-off passes every check except the two that
+`signoff/pending` lists: the mutants, and the command's reading of the SRAM
+check derate (`tool:`). Setup is met at every corner in both modes
+(+0.044 ns at ss), hold +0.044 ns at ff, no pin is over a transition or
+capacitance limit, no net over the antenna ratio, and DRC, LVS, IR drop,
+crossings, gate-level simulation and equivalence pass. The whole run reads
+SIGNOFF FAIL only because the setup row was still on the pending list;
+with the row removed, the slack check passes on its own (`runs/route_r19.rst`).
 
 The industrial stepping is not signed off. On the release run's base (C17)
 its ECO met hold with 60 ps at every corner in both modes on 1.65% of the
@@ -64,23 +62,23 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
 | Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
-| Setup at ss 1.60 V 100 C, func | met | present RTL and constraints: -0.189 ns on the extraction after the first repair round (R18; its second round, ECO and sign-off are not yet recorded); RTL of commit 22c9fe9 without the SRAM check derate: -0.118 ns (15 endpoints, -0.8 ns in all) after two repair rounds and the ECO in passes; -0.186 ns with one sizing pass (R16, and C17 from synthesis), -0.258 ns without the ECO (C15), -0.656 ns without the repair stage (R13) | R18, R17, R16, C17, C15, R13 |
-| Setup at tt and ff, func; setup in shift | met | met (+2.878 ns at tt, +3.784 ns at ff, +8.220 ns in shift) | R17 |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.021 ns, shift at ff) | R17 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either (R15b: 3 and 1 on one driver, which the ECO resized) | R17, R16 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.98 ns mean, 1.49 ns skew with the useful skew (1.04 ns on R14 without it) | R17, R14 |
-| Port skew at the port registers | 0.5 ns | 0.339 ns at ss | R17 |
-| Clock transition | 150 ps at tt | 136 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R17, R14, R13 |
+| Setup at ss 1.60 V 100 C, func | met | +0.044 ns (R19: the second repair round read -0.079 ns on 7 endpoints, and the sizing stage resized 46 cells on their paths); RTL of commit 22c9fe9: -0.118 ns (R17) | R19, R18, R17 |
+| Setup at tt and ff, func; setup in shift | met | met (+3.714 ns at tt, +4.364 ns at ff, +8.240 ns in shift at ss) | R19 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.044 ns, ff) | R19 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R19 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.97 ns mean, 1.07 ns skew with the useful skew | R19 |
+| Port skew at the port registers | 0.5 ns | 0.465 ns at ss | R19 |
+| Clock transition | 150 ps at tt | 127 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R19, R13 |
 | Utilization of the synthesized netlist | 45% | 45.5% (50,789 cells) | synthesis of R18 |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 50,789 after synthesis (R18); 68,099 placed with buffers, taps, decap and diodes on the RTL of commit 22c9fe9 | R18, R17 |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R17 |
-| Power on the workload | reported | 194.3 mW (estimate) | R17 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R17 |
-| Antennas | clean | 0 nets (13 on C15 before the ECO's diode rounds, 17 on R15b) | R17 |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | R17 |
+| Standard cells | about 36,000 planned | 50,789 after synthesis; 69,392 placed with buffers, taps, decap and diodes | R18, R19 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.5 mV) | R19 |
+| Power on the workload | reported | 192.1 mW (estimate) | R19 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R19 |
+| Antennas | clean | 0 nets | R19 |
+| Equivalence, RTL comparison, structure, crossings | pass | pass (R18 failed crossings on one unlisted name, since listed) | R19 |
 | Bench | every run passes | 12 of 12, and the 10 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | commit 50d3463 |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R17 |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R19 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | commit 50d3463 |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C17: hold met at every corner in both modes (worst +0.035 ns), 1.65% of cells touched, hold buffers 0.46% of the cell area, taps, frozen items, equivalence, DRC, LVS pass; setup -7.10 ns at ss, 473 transition and 18 capacitance pins and 2 antenna nets over, behind changed nets that the global route sent round the logic area (not signed off) | IT-C17 (release run of commit 9dcda85), IT6 |
