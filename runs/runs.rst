@@ -646,3 +646,33 @@ deciding runs follow the table.
      - 0
      - 49%
      - ``route_r19.rst``
+   * - IT8
+     - stepping ECO of commit 5a0fb19 on R18, 4 threads
+     - first round routed and extracted; stopped in its second round
+     - -0.124
+     - -0.30
+     - 0.037
+     - no warning
+     - 0
+     - 50%
+     - ``route_r19.rst``
+   * - IT9
+     - stepping ECO of commit 5a0fb19 on R19
+     - stopped in its first detailed route (436 pins over 1.0 ns on its estimate)
+     - +0.065 (placed)
+     - 0
+     - 0.042
+     - --
+     - --
+     - 50%
+     - ``route_r19.rst``
+   * - IT10
+     - stepping ECO of commit 58ab785 (drivers of nets left over a limit resized or split) on R19
+     - running at landing (5 pins over 1.0 ns on its first round's estimate)
+     - +0.065 (placed)
+     - 0
+     - 0.042
+     - --
+     - --
+     - 50%
+     - ``route_r19.rst``

@@ -40,18 +40,17 @@ crossings, gate-level simulation and equivalence pass. The whole run reads
 SIGNOFF FAIL only because the setup row was still on the pending list;
 with the row removed, the slack check passes on its own (`runs/route_r19.rst`).
 
-The industrial stepping is not signed off. On the release run's base (C17)
-its ECO met hold with 60 ps at every corner in both modes on 1.65% of the
-cells, and left setup at -7.10 ns with 473 transition and 18 capacitance
-pins over, behind changed nets that its global route sent round the logic
-area. The cause is found: a new session's global router takes the stored
-wires as blockages and not as usage, so the logic area read as full. The
-stepping now removes the signal wires before its first global route, as it
-already routed every net again in its first detailed route. On an
-unrepaired base (run IT7, first round only) its changed nets then came out
-within twice their estimate but for 7, and setup moved by 0.2 ns against
-the base, where the earlier order lost over 6 ns (IT6, IT-C17); a full
-stepping run on a closed base is still to come. The table gives the specification's
+The industrial stepping is not signed off. Its ECO now removes the stored
+signal wires before its first global route, since a new session's global
+router took them as blockages and sent changed nets round the logic area
+(IT-C17 lost 7.1 ns of setup so). On the repaired base R18 (run IT8) its
+first round came out within 0.05 ns of the base's setup with hold met, but
+436 to 607 pins stayed over the 1.0 ns transition limit, mostly scan-enable
+nets that `repair_design` leaves alone. The drivers of such nets are now
+resized, or their loads split, which took a probe on R19 from 382 pins to 1.
+The stepping with that step on R19 (IT10) was still running at landing, so
+the stepping's figures in the table are still those of IT-C17.
+The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
 
@@ -85,9 +84,8 @@ gave each (records in `runs/`).
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-the layout and sign-off of the present RTL, setup after routing (-0.118 ns
-on R17), the mutants figure, and the stepping ECO on a base that meets its
-targets.
+the stepping ECO on the base R19 and its sign-off, the mutants figure, and
+the command's reading of the SRAM check derate.
 
 ## Documents
 
