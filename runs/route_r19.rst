@@ -254,3 +254,30 @@ buf_4 cells to 1. The stepping now has that step after ``repair_design``
 IT10 runs the stepping of commit 58ab785 on R19 at 8 threads. Its first
 round resized 25 drivers and added 13 buffers after ``repair_design``, and
 left 5 pins over a limit on its estimate (IT9: 436).
+
+IT10's first round changed 892 cells and routed 2,302 nets again, with
+three diode rounds (111, 15 and 3 nets over the ratio that the base meets).
+Its extraction read:
+
+.. code-block:: text
+
+   base          func_ss_100C_1v60     setup WNS    0.044 ns  TNS      0.000 ns  hold WNS    0.161 ns
+   round1/routed func_ss_100C_1v60     setup WNS    0.070 ns  TNS      0.000 ns  hold WNS    0.157 ns
+   round1/routed func_ff_n40C_1v95     setup WNS    4.370 ns  TNS      0.000 ns  hold WNS    0.037 ns
+   round1/routed pins over a slew, capacitance or fanout limit: 191
+   Round 1 routed: 42 nets over a limit, 0 endpoints worse than the base, hold met: 1
+
+Setup stayed met at every endpoint and hold was met with the 60 ps
+uncertainty at every corner and mode. 4 changed nets came out at over twice
+their estimate. The 191 pins over the limit lie on 42 nets, against 436
+pins on IT9's first estimate. The second round changed 101 cells, routed
+308 nets again and estimated 6 pins over. It had not ended at landing, and
+neither the stepping's final database nor its sign-off exists yet.
+
+5. Not run
+==========
+
+IT10's second round, its final views and the stepping's sign-off, the
+stepping's hold-area and clock reports, and ``make signoff`` end to end on
+the present commit. The probe figures of section 4 are estimates from
+``repair_design`` on R19's extraction, before any routing.

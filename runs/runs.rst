@@ -668,11 +668,11 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - IT10
      - stepping ECO of commit 58ab785 (drivers of nets left over a limit resized or split) on R19
-     - running at landing (5 pins over 1.0 ns on its first round's estimate)
-     - +0.065 (placed)
+     - first round routed and extracted: 191 pins over 1.0 ns on 42 nets; second round running at landing
+     - +0.070
      - 0
-     - 0.042
-     - --
-     - --
+     - 0.037
+     - no warning
+     - 0
      - 50%
      - ``route_r19.rst``
