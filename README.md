@@ -48,8 +48,11 @@ first round came out within 0.05 ns of the base's setup with hold met, but
 436 to 607 pins stayed over the 1.0 ns transition limit, mostly scan-enable
 nets that `repair_design` leaves alone. The drivers of such nets are now
 resized, or their loads split, which took a probe on R19 from 382 pins to 1.
-The stepping with that step on R19 (IT10) was still running at landing, so
-the stepping's figures in the table are still those of IT-C17.
+With that step on R19 (run IT10), the first round's extraction met setup
+(+0.070 ns at ss) and hold with 60 ps at every corner and mode on 892
+changed cells, and left 191 pins over 1.0 ns on 42 nets. Its second round
+was still running at landing, so the stepping's figures in the table are
+still those of IT-C17.
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
