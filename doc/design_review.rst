@@ -951,5 +951,9 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
      - The requeue path of DR-47 adds a select into the first ready
        entry's word and context, which lies in the visit loop.
      - note
-     - Open until the layout of this RTL is timed.
-     - Next placed run
+     - Closed. On the routed layout of this RTL (run R19, sign-off
+       extraction at ss, functional mode), the worst setup path into the
+       first ready entry's word registers has +0.959 ns of slack and into
+       its context registers +0.744 ns, against +0.044 ns for the whole
+       design.
+     - ``make endpoint-report`` on run R19

@@ -25,7 +25,7 @@ ROUTED_DB      ?= $(ROUTE_DIR)/5_5_size.odb
 endif
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report handoff
+.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report endpoint-report handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -145,6 +145,20 @@ clock-report-%: $(CLOCK_DB)
 	mkdir -p $(CLOCK_DIR)
 	STAGE_IN=$< CORNER=$* REPORT=$(CLOCK_DIR)/$(basename $(notdir $<))_$*.rpt \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/clock_report.tcl
+
+# ------------------------------------------------------------------------------
+# Endpoint report
+# ------------------------------------------------------------------------------
+# The worst setup path into chosen registers at the slow corner, on a routed
+# database and the sign-off extraction of that corner:
+# make endpoint-report ENDPOINTS="u_visit.ready_word* u_visit.ready_context*" SPEF=FILE
+ENDPOINT_DB    ?= $(FINAL_DIR)/6_final.odb
+
+endpoint-report: $(ENDPOINT_DB)
+	mkdir -p $(BUILD_DIR)/reports
+	STAGE_IN=$< SPEF=$(SPEF) ENDPOINTS="$(ENDPOINTS)" \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/endpoint_report.tcl \
+		2>&1 | tee $(BUILD_DIR)/reports/endpoint_report.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -217,6 +217,18 @@ command's reading of the SRAM check derate (``tool:``). The figures:
 The power figure rests on the SRAMs' typical-only Liberty and is an
 estimate, as are the paths that touch the macros.
 
+``make endpoint-report`` on R19's final database and its sign-off
+extraction at ss (functional constraints) reads the visit loop's entry into
+the first ready entry, where the requeue path adds a select:
+
+.. code-block:: text
+
+   ENDPOINTS u_visit.ready_word*: 118 D pins, worst setup slack 0.959 ns at u_visit.ready_word[74]$_DFF_PN0_/D
+   ENDPOINTS u_visit.ready_context*: 169 D pins, worst setup slack 0.744 ns at u_visit.ready_context[203]$_DFFE_PN0P_/D
+
+The same command with a pattern that matches no register stopped with an
+error, as it should.
+
 4. The stepping on repaired bases (IT8, IT9, IT10)
 ==================================================
 
