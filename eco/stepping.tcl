@@ -218,7 +218,10 @@ proc repair_left_nets {} {
             if {[$net getSigType] eq "CLOCK"} continue
             set driver "NULL"
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {[$iterm isOutputSignal]} {
+                    set driver      [$iterm getInst]
+                    set driver_term $iterm
+                }
             }
             if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
             set larger [next_size [[$driver getMaster] getName]]
@@ -235,7 +238,33 @@ proc repair_left_nets {} {
                 lassign [$iterm getAvgXY] found x y
                 dict lappend groups "[expr {$x / $square}],[expr {$y / $square}]" [list $iterm $x $y]
             }
-            if {[dict size $groups] < 2} continue
+            # A net whose loads all lie in one square gets a buffer halfway
+            # between its driver and their centre. On IT10's first round,
+            # low_port0_data[38] (a nor2_8 driving one SRAM input buffer
+            # 460 um away) read 1.01 ns on the extraction.
+            if {[dict size $groups] < 2} {
+                set pins {}
+                set sx 0
+                set sy 0
+                foreach load [lindex [dict values $groups] 0] {
+                    lassign $load iterm x y
+                    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    incr sx $x
+                    incr sy $y
+                }
+                set count [llength $pins]
+                if {!$count} continue
+                lassign [$driver_term getAvgXY] found dx dy
+                set cx [expr {$sx / double($count)}]
+                set cy [expr {$sy / double($count)}]
+                if {abs($cx - $dx) + abs($cy - $dy) < $square} continue
+                insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_4 \
+                    -location [list [expr {($cx + $dx) / 2.0 / $dbu}] [expr {($cy + $dy) / 2.0 / $dbu}]] \
+                    -buffer_name eco_split -net_name eco_split_net
+                incr split
+                incr changed
+                continue
+            }
             dict for {key group} $groups {
                 set pins {}
                 set sx 0
@@ -600,15 +629,15 @@ proc extract_round {round} {
 # Rounds
 # ------------------------------------------------------------------------------
 # A round repairs on the parasitics it has, legalizes the new and resized
-# cells, routes the changed nets and extracts them. A second round repairs
-# what the extraction still shows.
+# cells, routes the changed nets and extracts them. Up to two more rounds
+# repair what the extraction still shows.
 set slew_margin      5
-set hold_margin      {0.04 0.03}
+set hold_margin      {0.04 0.03 0.03}
 set setup_tolerance  0.10
 set cell_share       0.029
 set diodes_inserted  0
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     set start [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
