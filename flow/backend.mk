@@ -25,7 +25,7 @@ ROUTED_DB      ?= $(ROUTE_DIR)/5_5_size.odb
 endif
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report endpoint-report handoff
+.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report endpoint-report reset-arc-report handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -159,6 +159,20 @@ endpoint-report: $(ENDPOINT_DB)
 	STAGE_IN=$< SPEF=$(SPEF) ENDPOINTS="$(ENDPOINTS)" \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/endpoint_report.tcl \
 		2>&1 | tee $(BUILD_DIR)/reports/endpoint_report.log
+
+# ------------------------------------------------------------------------------
+# Clock-edge reset into the SRAM pins
+# ------------------------------------------------------------------------------
+# Hold and setup from the clock-edge reset register through the clear pins
+# into the SRAM inputs, at one corner, with that corner's sign-off extraction:
+# make reset-arc-report CORNER=fast SPEF=FILE
+RESET_ARC_DB   ?= $(FINAL_DIR)/6_final.odb
+
+reset-arc-report: $(RESET_ARC_DB)
+	mkdir -p $(BUILD_DIR)/reports
+	STAGE_IN=$< SPEF=$(SPEF) CORNER=$(CORNER) \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/reset_arc_report.tcl \
+		2>&1 | tee $(BUILD_DIR)/reports/reset_arc_report_$(CORNER).log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -34,7 +34,13 @@ module numbat_tm
   // ---------------------------------------------------------------------------
   // Units whose registers reach the port-0 controls of the group, fan-out,
   // quantum and rate macros take core_edge_rst_n, which asserts just after a
-  // clock edge, so a reset never changes those controls inside a setup window
+  // clock edge. Its clear pins reach those controls only after a buffer tree,
+  // a clear-to-output delay and the units' logic, which can take longer than
+  // a cycle, and timing analysis does not trace them. So core_edge_rst_n
+  // also disables port 0 of those four macros directly, on a path that is
+  // timed: from the first edge at which it is asserted until it is released,
+  // port 0 of those macros neither writes nor reads, whatever its other pins
+  // do.
   logic core_rst_n;
   logic core_edge_rst_n;
   logic timebase_rst_n;
@@ -81,7 +87,7 @@ module numbat_tm
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_enable  (group_port0_enable),
+    .port0_enable  (group_port0_enable & core_edge_rst_n),
     .port0_write   (group_port0_write),
     .port0_mask    (group_port0_mask),
     .port0_address (group_port0_address),
@@ -107,7 +113,7 @@ module numbat_tm
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_enable  (fanout_port0_enable),
+    .port0_enable  (fanout_port0_enable & core_edge_rst_n),
     .port0_write   (fanout_port0_write),
     .port0_mask    (fanout_port0_mask),
     .port0_address (fanout_port0_address),
@@ -185,7 +191,7 @@ module numbat_tm
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_enable  (drr_port0_enable),
+    .port0_enable  (drr_port0_enable & core_edge_rst_n),
     .port0_write   (drr_port0_write),
     .port0_mask    (drr_port0_mask),
     .port0_address (drr_port0_address),
@@ -211,7 +217,7 @@ module numbat_tm
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .port0_enable  (shaper_port0_enable),
+    .port0_enable  (shaper_port0_enable & core_edge_rst_n),
     .port0_write   (shaper_port0_write),
     .port0_mask    (shaper_port0_mask),
     .port0_address (shaper_port0_address),
