@@ -944,9 +944,12 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
        paths the timing analysis does not trace, so hold at the SRAM pins
        on the edge after the reset asserts is not checked.
      - note
-     - Open. The write gate keeps a kept word from being written in that
-       cycle, whatever the other pins do.
-     - None
+     - Closed for hold. With clear-to-output arcs traced, on run R19 with
+       its sign-off extraction, every path from the copy's flip-flop into
+       an SRAM input (463 pins reached) meets hold at the edge that
+       launches it, with +1.237 ns at ff and +3.365 ns at ss. The same
+       report found the setup side open (DR-79).
+     - ``make reset-arc-report`` on run R19
    * - DR-78
      - The requeue path of DR-47 adds a select into the first ready
        entry's word and context, which lies in the visit loop.
@@ -957,3 +960,75 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
        its context registers +0.744 ns, against +0.044 ns for the whole
        design.
      - ``make endpoint-report`` on run R19
+
+Clock-edge reset through the clear pins
+=======================================
+
+The report of DR-77 traces the clear-to-output arcs that timing analysis
+leaves out, from the flip-flop of ``core_edge_rst_n`` into every SRAM input,
+at one corner with the sign-off extraction (``make reset-arc-report``). On
+run R19 at ss, the copy's buffer tree alone takes 7.3 ns (``or2_4`` and a
+chain of nine buffers from placement), and setup at the next edge is missed
+on most SRAM inputs. The port-0 pins of the four macros whose contents
+survive a core reset read as follows (worst slack of each pin group, ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Macro
+     - ``csb0``
+     - ``web0``
+     - ``wmask0``
+     - ``addr0``
+     - ``din0``
+   * - ``u_drr_mem``
+     - -3.705
+     - -4.013
+     - -3.574
+     - -4.214
+     - -4.071
+   * - ``u_shaper_mem``
+     - -3.278
+     - -4.533
+     - -4.341
+     - -5.121
+     - -5.022
+   * - ``u_fanout_mem``
+     - -4.223
+     - -1.860
+     - --
+     - -4.630
+     - --
+   * - ``u_group_mem``
+     - +0.123
+     - -0.028
+     - --
+     - -1.776
+     - --
+
+At ff the worst setup slack over every SRAM input is +5.436 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-79
+     - At the slow corner, a core reset asserted during a visit write-back
+       or a table write changes the port-0 mask, address and data of the
+       quantum, rate, fan-out or group macro after the setup time of the
+       edge after the copy asserts, while ``csb0`` and ``web0`` may still
+       show the write. The macro can then write a kept word at a mixed
+       address or mask, as in DR-71, one edge later.
+     - serious
+     - Fixed in the RTL. The copy is ANDed into the port-0 enable of the
+       four macros, a path that sign-off times, so ``csb0`` is inactive at
+       every edge from the one after the copy asserts to its release.
+       Not yet laid out: run R19 is of the RTL before this fix.
+     - Reset-arc report on R19 (the miss). The layout of the fixed RTL is
+       to show the enable paths' slack.

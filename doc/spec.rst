@@ -982,12 +982,16 @@ the initialization. The registers on the copy are listed below.
    * - Sweeper
      - Every register but the timebase synchronizers.
 
-The controls of the group, fan-out, quantum and rate macros therefore change
-only after a clock edge, and a reset never leaves a write there at a mixed
-address, mask and data (DR-71). The copy clears its registers through their
-clear pins, whose paths the timing analysis does not trace, so the ingress
-also holds off every table write while the copy is asserted, and no write
-reaches a kept word. The group read of an incoming multicast descriptor is
+The controls of the group, fan-out, quantum and rate macros therefore start
+to change only after a clock edge (DR-71). The copy clears its registers
+through their clear pins, whose paths the timing analysis does not trace,
+and at the slow corner the changes can arrive after the setup time of the
+next edge (DR-79). The copy is therefore also ANDed into the port-0 enable
+of those four macros, on a path that sign-off times like any other. At
+every clock edge from the one after the copy asserts to the one at which it
+is released, port 0 of those macros neither reads nor writes, whatever its
+other pins do, and no write reaches a kept word. The ingress also holds off every
+table write while the copy is asserted. The group read of an incoming multicast descriptor is
 enabled by the offered word without ``in_ready``, which keeps that port
 register off the group macro. A reset can still leave a mixed write in the
 head, tail or link macros. The initialization rewrites every head and tail
