@@ -235,6 +235,9 @@ hold-area-case: $(BUILD_DIR)/final/6_final.odb eco/hold_area.tcl
 	    echo "hold_area passed a share over its limit"; exit 1; fi
 	grep '^HOLD AREA FAIL' $(LOG)/hold_area_case.log
 
+RESET_SPEF_slow = ss_100C_1v60
+RESET_SPEF_fast = ff_n40C_1v95
+
 # The stepping's ECO reads the parasitics of the base revision's sign-off run,
 # so it is built after that run.
 signoff:
@@ -246,6 +249,8 @@ signoff:
 	            xcheck xcheck-case check-floorplan check-floorplan-case \
 	            "clock-report FLOW_VARIANT=base" "clock-report FLOW_VARIANT=it" \
 	            "hold-area FLOW_VARIANT=it" "hold-area-case FLOW_VARIANT=it" multicast-latency multicast-latency-case \
+	            $(foreach variant,base it,$(foreach corner,slow fast,"reset-check FLOW_VARIANT=$(variant) CORNER=$(corner) \
+	                SPEF=build/signoff/numbat_tm$(if $(filter it,$(variant)),_it)/parasitics/$(RESET_SPEF_$(corner)).spef")) \
 	            directed-runs sram-derate sram-derate-case; do \
 	    if $(MAKE) --no-print-directory $$step; then echo "signoff step passed: $$step"; passed=$$((passed + 1)); \
 	    else echo "signoff step failed: $$step"; failed=$$((failed + 1)); status=1; fi; \

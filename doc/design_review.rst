@@ -949,7 +949,7 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
        an SRAM input (463 pins reached) meets hold at the edge that
        launches it, with +1.237 ns at ff and +3.365 ns at ss. The same
        report found the setup side open (DR-79).
-     - ``make reset-arc-report`` on run R19
+     - ``make reset-check`` on run R19
    * - DR-78
      - The requeue path of DR-47 adds a select into the first ready
        entry's word and context, which lies in the visit loop.
@@ -966,7 +966,7 @@ Clock-edge reset through the clear pins
 
 The report of DR-77 traces the clear-to-output arcs that timing analysis
 leaves out, from the flip-flop of ``core_edge_rst_n`` into every SRAM input,
-at one corner with the sign-off extraction (``make reset-arc-report``). On
+at one corner with the sign-off extraction (``make reset-check``). On
 run R19 at ss, the copy's buffer tree alone takes 7.3 ns (``or2_4`` and a
 chain of nine buffers from placement), and setup at the next edge is missed
 on most SRAM inputs. The port-0 pins of the four macros whose contents

@@ -25,7 +25,7 @@ ROUTED_DB      ?= $(ROUTE_DIR)/5_5_size.odb
 endif
 KLAYOUT        ?= klayout
 
-.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report endpoint-report reset-arc-report handoff
+.PHONY: cts grt route route-repair route-repair2 route-size final gds route-image clock-report endpoint-report reset-check handoff
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -163,16 +163,18 @@ endpoint-report: $(ENDPOINT_DB)
 # ------------------------------------------------------------------------------
 # Clock-edge reset into the SRAM pins
 # ------------------------------------------------------------------------------
-# Hold and setup from the clock-edge reset register through the clear pins
-# into the SRAM inputs, at one corner, with that corner's sign-off extraction:
-# make reset-arc-report CORNER=fast SPEF=FILE
-RESET_ARC_DB   ?= $(FINAL_DIR)/6_final.odb
+# The path from the copy of the core reset to the port-0 gate of each kept
+# macro must meet setup and hold at a corner, on a routed database with that
+# corner's sign-off extraction. The paths through the clear pins, which
+# timing analysis leaves out, are reported too.
+# make reset-check CORNER=slow SPEF=FILE
+RESET_DB       ?= $(FINAL_DIR)/6_final.odb
 
-reset-arc-report: $(RESET_ARC_DB)
+reset-check: $(RESET_DB)
 	mkdir -p $(BUILD_DIR)/reports
 	STAGE_IN=$< SPEF=$(SPEF) CORNER=$(CORNER) \
-		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/reset_arc_report.tcl \
-		2>&1 | tee $(BUILD_DIR)/reports/reset_arc_report_$(CORNER).log
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/scripts/reset_check.tcl \
+		2>&1 | tee $(BUILD_DIR)/reports/reset_check_$(CORNER).log
 
 # ------------------------------------------------------------------------------
 # Hand-off views
