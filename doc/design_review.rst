@@ -1030,5 +1030,55 @@ At ff the worst setup slack over every SRAM input is +5.436 ns.
        four macros, a path that sign-off times, so ``csb0`` is inactive at
        every edge from the one after the copy asserts to its release.
        Not yet laid out: run R19 is of the RTL before this fix.
-     - Reset-arc report on R19 (the miss). The layout of the fixed RTL is
-       to show the enable paths' slack.
+     - ``make reset-check`` on R19 (fails: no timed path to ``csb0``).
+       The layout of the fixed RTL is to show the gate paths' slack.
+   * - DR-80
+     - The layout R19 and the stepping on it are of the RTL before DR-79,
+       so the present RTL and R19's netlist differ at ``csb0`` of the four
+       macros in the cycles after a core reset asserts.
+     - moderate
+     - Open until the fixed RTL is laid out and signed off (run R20).
+       The README says which RTL each figure is of.
+     - Run R20
+   * - DR-81
+     - The reset report's guard against untraced clear arcs (no path
+       found) no longer works once the gate gives a timed path to
+       ``csb0``.
+     - note
+     - Fixed. The check now requires the clear arcs to reach more SRAM
+       inputs than the timed paths alone.
+     - ``make reset-check``
+   * - DR-82
+     - Timing shows that the copy reaches ``csb0`` in time, but not that
+       it holds ``csb0`` whatever the other inputs of the gate do. Later
+       repair steps could restructure the logic before ``csb0``.
+     - note
+     - Fixed. With the copy's flip-flop output held at 0 by case
+       analysis, ``csb0`` of each of the four macros must be 1, which
+       holds only where every gate on the way has the copy's value as a
+       controlling input. On R19 (no gate) ``csb0`` reads X, and the check
+       fails.
+     - ``make reset-check``
+   * - DR-83
+     - No bench run can see the gate. The zero-delay bench writes nothing
+       to the kept macros in the cycles it blocks, and ``scan_mode`` holds
+       its input at 1 in test, so a mutant that removes it survives if the
+       mutants check draws it.
+     - note
+     - Open. The gate is covered by ``make reset-check`` on each layout,
+       not by a test. The present draw does not take it (25 of 30, the
+       same five survivors).
+     - ``make reset-check``, mutants check of commit 5f7ee79
+
+The fix of DR-79 was reviewed by a reviewer who had no part in it and who
+was given the requirements and the change. The reviewer read every unit
+that drives port 0 of the four macros, counted every access that the gate
+suppresses in six bench runs of a probe copy (only initialization writes at
+index 0, which are written again after release, and group reads of a word
+that was not yet accepted), ran the sign-off bench (16 of 16), the directed
+runs (8 of 8) and the four-state reset check on a synthesis of the changed
+RTL, and estimated the gate paths on R19 at ss (``csb0`` from +1.63 to
++3.17 ns before the gate). The review found DR-80 to DR-83 and no
+functional fault. Gate-level simulation, equivalence and the behaviour of
+the macro when its other port-0 pins change while ``csb0`` is 1 were not
+checked.
