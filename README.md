@@ -17,42 +17,50 @@ height.
 
 ## Status
 
-The design is **not signed off**. The present RTL mends four functional
-misses and four faults found at the ports (review findings DR-45 to DR-48
-and DR-69 to DR-75): an ingress that stopped for good with free nodes left,
-state readbacks older than their request, multicast copies later than
-11 + k, two backlogged subscribers below one dequeue every two cycles,
-refill sweeps that lost their credit, a core reset that could change a kept
-quantum, rate or group word, and a drop handle cleared with its valid bit.
-The constraints now derate the SRAM setup and hold checks by 10%, as their
-arcs. Every bench run, directed run and function figure below is of this
-RTL, and the one function check that misses is mutants (25 of 30 against
-26), whose five survivors over all modules cannot change a port.
+The design is **not signed off**. The RTL mends four functional misses and
+five faults found at the ports or in the layout (review findings DR-45 to
+DR-48, DR-69 to DR-75 and DR-79): an ingress that stopped for good with
+free nodes left, state readbacks older than their request, multicast copies
+later than 11 + k, two backlogged subscribers below one dequeue every two
+cycles, refill sweeps that lost their credit, a core reset that could change
+a kept quantum, rate, fan-out or group word (in the RTL, and at the slow
+corner through the clear pins of the clock-edge reset), and a drop handle
+cleared with its valid bit. The constraints derate the SRAM setup and hold
+checks by 10%, as their arcs. Every bench run, directed run and function
+figure below is of the present RTL, and the one function check that misses
+is mutants (25 of 30 against 26), whose five survivors over all modules
+cannot change a port.
 
-The base revision of the present RTL is laid out by the committed flow
-(run R19: run R18 from synthesis to its second repair round, and then the
-path sizing stage). Its sign-off passes every check except the two that
-`signoff/pending` lists: the mutants, and the command's reading of the SRAM
-check derate (`tool:`). Setup is met at every corner in both modes
-(+0.044 ns at ss), hold +0.044 ns at ff, no pin is over a transition or
-capacitance limit, no net over the antenna ratio, and DRC, LVS, IR drop,
-crossings, gate-level simulation and equivalence pass. The whole run reads
-SIGNOFF FAIL only because the setup row was still on the pending list;
-with the row removed, the slack check passes on its own (`runs/route_r19.rst`).
+The last mend (DR-79, commit 5f7ee79) came from the layout. With the
+clear-to-output arcs traced, which sign-off leaves out, the clock-edge copy
+of the core reset reached the port-0 pins of the quantum, rate, fan-out and
+group macros on run R19 up to 5.1 ns after the setup time of the next edge
+at ss, behind a 7.3 ns buffer chain, so a reset during a write could still
+write a kept word at a mixed address or mask. The copy now also disables
+port 0 of those macros on a timed path. `make reset-check` requires that
+path to meet setup and hold and the copy to hold `csb0` by case analysis.
+It fails on R19 and passes on the placement of the present RTL (gate setup
++6.8 ns or more at ss, placement estimate).
 
-The industrial stepping is not signed off. Its ECO now removes the stored
-signal wires before its first global route, since a new session's global
-router took them as blockages and sent changed nets round the logic area
-(IT-C17 lost 7.1 ns of setup so). On the repaired base R18 (run IT8) its
-first round came out within 0.05 ns of the base's setup with hold met, but
-436 to 607 pins stayed over the 1.0 ns transition limit, mostly scan-enable
-nets that `repair_design` leaves alone. The drivers of such nets are now
-resized, or their loads split, which took a probe on R19 from 382 pins to 1.
-With that step on R19 (run IT10), the first round's extraction met setup
-(+0.070 ns at ss) and hold with 60 ps at every corner and mode on 892
-changed cells, and left 191 pins over 1.0 ns on 42 nets. Its second round
-was still running at landing, so the stepping's figures in the table are
-still those of IT-C17.
+The layout of the present RTL (run R20, the committed flow from synthesis)
+was still running at landing. The figures of the table marked R19 are of the
+RTL before DR-79 (commit 50d3463), laid out by the committed flow (run R18
+from synthesis to its second repair round, and then the path sizing stage).
+That sign-off passed every check except the two that `signoff/pending`
+lists: the mutants, and the command's reading of the SRAM check derate
+(`tool:`). Setup was met at every corner in both modes (+0.044 ns at ss),
+hold +0.044 ns at ff, no pin over a transition or capacitance limit, no net
+over the antenna ratio, and DRC, LVS, IR drop, crossings, gate-level
+simulation and equivalence passed (`runs/route_r19.rst`).
+
+The industrial stepping is not signed off. On R19 (run IT10) the first
+round of its ECO met setup (+0.070 ns at ss) and hold with 60 ps at every
+corner and mode on 892 changed cells, and left 191 pins over the 1.0 ns
+transition limit on 42 nets. Two rounds left one pin over on their estimate,
+a single load 460 um from a driver of the largest size. The ECO now buffers
+such a net halfway and runs up to three rounds (run IT11, on R19). The
+stepping's figures in the table are still those of IT-C17, and the stepping
+must be run again on R20.
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
@@ -87,8 +95,8 @@ gave each (records in `runs/`).
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-the stepping ECO on the base R19 and its sign-off, the mutants figure, and
-the command's reading of the SRAM check derate.
+the layout and sign-off of the present RTL (R20) and of its stepping, the
+mutants figure, and the command's reading of the SRAM check derate.
 
 ## Documents
 
@@ -137,8 +145,10 @@ the four-state reset check, the floorplan and scan check, clock skew and
 insertion delay at each corner (`make clock-report`), the stepping's
 hold-buffer area (`make hold-area`) and the multicast copy-k latency
 (`make multicast-latency`), the sign of the SRAM constraints
-(`make sram-derate`), each with its failing case, and the directed bench runs
-(`make directed-runs`). The stepping is built
+(`make sram-derate`), the port-0 gate of the kept macros against the
+clock-edge reset at the slow and fast corners of both revisions
+(`make reset-check`, which fails on R19), each with its failing case, and
+the directed bench runs (`make directed-runs`). The stepping is built
 after the base revision's sign-off run, whose parasitics its ECO reads. It
 took 7 hours 11 minutes at 8 threads for commit 9dcda85 (run C17). Of its
 17 steps 15 passed, and the stepping's sign-off and the multicast latency
@@ -150,7 +160,8 @@ first and second rounds of the repair on the routed extraction, the second
 ending with the ECO in passes on its own extraction), `make route-size` (the
 sizing of the cells on the paths still short of setup, which ends with the
 same ECO; `make final` takes it, and `ROUTED_DB=...` selects another
-database), `make final`,
+database), `make final`, `make endpoint-report` (the worst setup path into
+named registers on a routed database and its extraction),
 `make handoff`, `make image` (placement picture), `make route-image` (routed
 picture), and `make rc-fit`, which fits the flow's wire RC to a routed run's
 sign-off extraction. Results go to `build/numbat_tm-base/`
