@@ -638,7 +638,7 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - R19
      - path sizing stage (commit 497f57b) on R18's second round
-     - signed off: every check passes but mutants and the derate reading (both listed)
+     - sign-off: every check passes but mutants and the derate reading (both listed); RTL before DR-79
      - +0.044
      - 0
      - 0.044
@@ -668,7 +668,7 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - IT10
      - stepping ECO of commit 58ab785 (drivers of nets left over a limit resized or split) on R19
-     - first round routed and extracted: 191 pins over 1.0 ns on 42 nets; second round running at landing
+     - first round routed and extracted: 191 pins over 1.0 ns on 42 nets; second round not finished (stopped by the end of a session; its rerun was stopped for IT11)
      - +0.070
      - 0
      - 0.037
@@ -676,3 +676,23 @@ deciding runs follow the table.
      - 0
      - 50%
      - ``route_r19.rst``
+   * - R20
+     - RTL of commit 5f7ee79 (DR-79 gate), flow of commit 23df674, 50,530 cells
+     - global route (detailed route running at landing)
+     - -0.491 (global route)
+     - -42.3
+     - 0.073
+     - 0
+     - --
+     - 48%
+     - ``route_r20.rst``
+   * - IT11
+     - stepping ECO of commit 8b5238d (halfway buffer, up to three rounds) on R19
+     - first round routed and extracted: 192 pins over 1.0 ns on 33 nets; second round running at landing
+     - +0.018
+     - 0
+     - 0.035
+     - no warning
+     - 0
+     - 50%
+     - ``route_r20.rst``

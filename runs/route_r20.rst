@@ -1,0 +1,132 @@
+Runs R20 and IT11: the clock-edge reset through the clear pins, its fix, and a third stepping round
+===================================================================================================
+
+Review finding DR-77 asked for the paths of the clock-edge copy of the core
+reset (``core_edge_rst_n``) into the SRAM pins, which go through the clear
+pins of its registers and which timing analysis does not trace. This record
+gives those paths on run R19, the fix in the RTL that followed (DR-79), the
+layout of the fixed RTL (R20), and a stepping run on R19 with a third round
+(IT11). All runs use 8 threads.
+
+1. The clock-edge reset on R19
+==============================
+
+``make reset-check`` reads a routed database with the sign-off extraction
+of one corner, and reports the paths from the copy's flip-flop
+(``u_core_reset.stage3``) into every SRAM input with OpenSTA's
+clear-to-output arcs enabled. On R19 at ss (``so_par`` extraction of the
+R19 sign-off):
+
+.. code-block:: text
+
+   RESET ARCS hold at slow: 463 of 568 SRAM inputs reached, worst slack 3.365 ns at u_fanout_mem.u_macro/web0
+   RESET ARCS setup at slow: 463 of 568 SRAM inputs reached, worst slack -7.100 ns at u_shaper_mem.u_macro/addr1[0]
+
+and at ff hold +1.237 ns and setup +5.436 ns. The worst path at ss runs
+through ``or2_4`` (the scan-mode term) and a chain of nine buffers that
+placement built for the 1,500-odd clear pins, which reach the last of them
+at 11.57 ns, 7.3 ns after the copy's clock pin:
+
+.. code-block:: text
+
+   4.243    u_core_reset.stage3$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_1)
+   4.949 v  u_core_reset.stage3$_DFF_P_/Q
+   5.768 v  _47670_/X (sky130_fd_sc_hd__or2_4)
+   11.572 v place28530/X (sky130_fd_sc_hd__buf_4)      ninth buffer
+   12.234 v u_ingress.entry_state[4]$_DFFE_PN0P_/Q (sky130_fd_sc_hd__sdfrtp_1)
+   23.430 ^ u_shaper_mem.u_macro/addr1[0]               required 16.330
+
+Hold is met, so no SRAM pin changes before the edge that launches the copy
+is past. Setup is the miss: on the four macros whose contents survive a
+core reset, the port-0 pins are reached 0.03 to 5.1 ns late (worst of each
+pin group, ns):
+
+======================= ======== ======== ======== ======== ========
+Macro                   csb0     web0     wmask0   addr0    din0
+======================= ======== ======== ======== ======== ========
+``u_drr_mem``           -3.705   -4.013   -3.574   -4.214   -4.071
+``u_shaper_mem``        -3.278   -4.533   -4.341   -5.121   -5.022
+``u_fanout_mem``        -4.223   -1.860   --       -4.630   --
+``u_group_mem``         +0.123   -0.028   --       -1.776   --
+======================= ======== ======== ======== ======== ========
+
+A reset that asserts during a visit write-back or a table write can
+therefore leave mask and address changing at the next edge while ``csb0``
+and ``web0`` still show the write, which is the fault of DR-71 one edge
+later (DR-79). The RTL before the fix relied on the copy's changes
+settling within a cycle.
+
+2. The fix (commit 5f7ee79)
+===========================
+
+The copy is ANDed into the port-0 enable of the four macros in the top
+level, so ``csb0`` is inactive at every edge from the one after the copy
+asserts to its release, on a path that sign-off times. The check now fails
+unless, with clear arcs left out, that path exists and meets setup and hold
+for each of the four macros, and unless case analysis with the copy's
+flip-flop output at 0 holds their ``csb0`` at 1 (every gate on the way has
+the copy's value as a controlling input). On R19 it fails, as it should:
+
+.. code-block:: text
+
+   RESET GATE u_drr_mem setup at slow: no path from the copy of the core reset to csb0
+   RESET HOLD u_drr_mem: csb0 at X with the copy of the core reset at 0
+   RESET CHECK FAIL
+
+The sign-off bench (16 of 16), coverage, the directed runs (8 of 8), the
+multicast latency check and the four-state reset check pass on the fixed
+RTL. The mutants check draws the same 30 mutants and catches the same 25.
+
+3. R20: the fixed RTL through the committed flow
+================================================
+
+R20 runs the flow of commit 23df674 from synthesis. Synthesis gave 50,530
+cells (R18: 50,779), and the floorplan and scan check passed (45.49%
+synthesized, 47.56% placed). On R20's placement, with wire estimates and
+ideal clocks, the reset check passed:
+
+.. code-block:: text
+
+   RESET GATE u_group_mem setup at slow: slack 6.803 ns
+   RESET GATE u_drr_mem hold at slow: slack 3.263 ns
+   RESET HOLD u_shaper_mem: csb0 at 1 with the copy of the core reset at 0
+   RESET CHECK PASS
+
+============================= =============================== ===============================
+Stage                         R18 (RTL of commit 50d3463)     R20
+============================= =============================== ===============================
+Placement, setup WNS / TNS    -0.202 / -0.786 ns              -0.049 / -0.172 ns
+After the tree                -1.210 / -741.9 ns              -1.232 / -485.9 ns
+Global route                  -0.367 / -39.1 ns, overflow 0   -0.491 / -42.3 ns, overflow 0
+============================= =============================== ===============================
+
+4. IT11: the stepping with a third round, on R19
+================================================
+
+IT10's second round left one pin over the 1.0 ns limit on its estimate,
+``low_port0_data[38]``: a nor2_8, which has no larger size, driving one SRAM
+input buffer 460 um away (1.01 ns on the first round's extraction). The
+step after ``repair_design`` split loads only between squares of 100 um, so
+a single load was left. It now puts a buf_4 halfway between the driver and
+the loads' centre, and the ECO runs up to three rounds (commit 8b5238d).
+
+IT11's first round added one buffer more than IT10's (893 cells changed,
+2,303 nets routed again). Its extraction read:
+
+.. code-block:: text
+
+   round1/routed func_ss_100C_1v60     setup WNS    0.018 ns  TNS      0.000 ns  hold WNS    0.189 ns
+   round1/routed func_ff_n40C_1v95     setup WNS    4.370 ns  TNS      0.000 ns  hold WNS    0.035 ns
+   round1/routed pins over a slew, capacitance or fanout limit: 192
+   Round 1 routed: 33 nets over a limit, 0 endpoints worse than the base, hold met: 1
+
+The second round's repair left no slew or capacitance pin over on its
+estimate (the 4 pins listed are the fanout of two SRAM outputs, which
+sign-off counts as 1 against 4).
+
+5. Not run
+==========
+
+R20's detailed route and later stages, its sign-off, and the stepping on
+R20 were not finished at landing. IT11's later rounds and sign-off are of
+R19, whose RTL is before DR-79.
