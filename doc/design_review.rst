@@ -937,7 +937,12 @@ Three points were left unchecked and are listed below as DR-76 to DR-78.
        6). Whether the tokens so returned count as held between acceptance
        and response (interface specification, section 5.2) was not settled.
      - note
-     - Open. Not tested.
+     - Closed, no fault, by reasoning (not tested). The interface
+       specification fixes a refill only to once per sweep (section 5.4),
+       and the specification applies a refill that a first-word or ready
+       entry has taken at the start of that subscriber's visit (section 6). Until then the field holds the table's tokens, which
+       the readback returns, and a readback after the visit's write-back
+       returns them with the refill. Every refill still counts once.
      - None
    * - DR-77
      - The clock-edge reset acts on the SRAM pins through clear pins, whose
