@@ -122,11 +122,64 @@ IT11's first round added one buffer more than IT10's (893 cells changed,
 
 The second round's repair left no slew or capacitance pin over on its
 estimate (the 4 pins listed are the fanout of two SRAM outputs, which
-sign-off counts as 1 against 4).
+sign-off counts as 1 against 4). Its routing then undid that:
+
+.. code-block:: text
+
+   round2/routed func_ss_100C_1v60     setup WNS   -2.732 ns  TNS    -17.843 ns  hold WNS    0.187 ns
+   round2/routed pins over a slew, capacitance or fanout limit: 132
+   Round 2: 8 changed nets routed at over twice their estimate
+   Round 3: 15 cells changed, 53 nets routed again
+   round3/routed func_ss_100C_1v60     setup WNS   -2.775 ns  TNS    -18.270 ns  hold WNS    0.189 ns
+   round3/routed pins over a slew, capacitance or fanout limit: 76
+   Round 3: 8 changed nets routed at over twice their estimate
+   ECO cells: 69778 placed, 218 added, 783 resized, 266 moved (1.82%), 168 antenna diodes
+
+The worst path runs from ``u_search.hold_clear_q`` through
+``u_search.held_now[299]``, an ``o22ai_2`` output with three pins within
+96 um in the search area, which came out at 0.225 pF and 3.86 ns. The wire
+of that net measured 0.115 on the base, 0.200 after the first round, 0.962
+after the second and 1.010 after the third (odb wire length units). In the
+first round every signal net is routed again together and only 3 changed
+nets detoured. In the later rounds only the changed nets are routed, around
+the routes of all the others, and in the full search area the global router
+sends some of them round it. Routing a detour again alone took it round
+again. This is the fault of IT-C17 in a smaller form. The next change is to
+route each detoured net again together with the nets whose routes cross its
+bounding box, so that they share the tracks as in the first round.
+
+IT11's sign-off (``make signoff-run CONFIG=signoff/numbat_tm_it.toml``) gave
+SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 296 s
+           fail pending/*: nothing fails under the pending row numbat_tm_it:antenna: remove the row
+   OPEN  electrical   9 of 19 items passed, 515 s
+           fail slew/func/ss_100C_1v60: 69 pins over; worst _57444_/C 3.91 ns (at most 1), _56326_/Y 3.904 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst _58524_/Y 355.5 fF (at most 209.7), _56326_/Y 227.4 fF (at most 82.41)
+   OPEN  slack        41 of 42 items passed, 517 s
+           fail setup/func/ss_100C_1v60: -2.7753 ns (at least 0), u_search.hold_clear_q$_DFF_PN0_/Q to u_search.pointer_first[1]$_DFF_PN0_/D; 10 of 13707 endpoints miss, by 18.27 ns in all
+   FAIL  mutants      1 of 2 items passed, 1096 s
+   PASS  frozen       5 of 5 items passed, 412 s
+   PASS  lvs          11 of 11 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 2316 s
+
+Antennas pass, so their row is removed. The mutants check of the stepping
+had no row of its own; it now has one that points to the base revision's
+(same RTL and benches, same 25 of 30). The electrical and setup rows give
+IT11's figures. Hold met at every corner in both modes with the 60 ps
+uncertainty, the frozen items, equivalence, gate-level simulation, DRC and
+LVS passed, 1.82% of the cells were touched (at most 3%), and
+``make hold-area`` read 133 hold buffers with 0.24% of the cell area
+(limit 8%), and its failing case failed.
+
+.. image:: img/numbat_tm_route_it11.png
 
 5. Not run
 ==========
 
-R20's detailed route and later stages, its sign-off, and the stepping on
-R20 were not finished at landing. IT11's later rounds and sign-off are of
-R19, whose RTL is before DR-79.
+R20's repair rounds, sizing stage and final views, its sign-off, and the
+stepping on R20 were not finished at landing. IT11 and its sign-off are of
+R19, whose RTL is before DR-79. The clock and scan-shift reports of IT11
+were not run.

@@ -688,9 +688,9 @@ deciding runs follow the table.
      - ``route_r20.rst``
    * - IT11
      - stepping ECO of commit 8b5238d (halfway buffer, up to three rounds) on R19
-     - first round routed and extracted: 192 pins over 1.0 ns on 33 nets; second round running at landing
-     - +0.018
-     - 0
+     - three rounds and sign-off: FAIL on setup and transition (7 nets routed round the search area), hold, DRC, LVS and frozen items pass
+     - -2.775
+     - -18.3
      - 0.035
      - no warning
      - 0

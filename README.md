@@ -53,14 +53,17 @@ hold +0.044 ns at ff, no pin over a transition or capacitance limit, no net
 over the antenna ratio, and DRC, LVS, IR drop, crossings, gate-level
 simulation and equivalence passed (`runs/route_r19.rst`).
 
-The industrial stepping is not signed off. On R19 (run IT10) the first
-round of its ECO met setup (+0.070 ns at ss) and hold with 60 ps at every
-corner and mode on 892 changed cells, and left 191 pins over the 1.0 ns
-transition limit on 42 nets. Two rounds left one pin over on their estimate,
-a single load 460 um from a driver of the largest size. The ECO now buffers
-such a net halfway and runs up to three rounds (run IT11, on R19). The
-stepping's figures in the table are still those of IT-C17, and the stepping
-must be run again on R20.
+The industrial stepping is not signed off. On R19 (run IT11) its ECO, now
+with up to three rounds and a buffer halfway along a long single-load net,
+met setup after its first round (+0.018 ns at ss) with hold met, but the
+later rounds, which route only the changed nets around all the others,
+sent 7 short nets in the search area round it (one at nine times its base
+length). Its sign-off read setup -2.775 ns at ss on 10 endpoints and 69
+pins over the 1.0 ns transition limit, all on those nets. Hold (60 ps at
+every corner and mode), the frozen items, equivalence, DRC, LVS, antennas,
+the 3% cell budget (1.82%) and the hold-buffer area (0.24%) passed. The
+stepping must be run again on R20, with those nets routed again together
+with their neighbours (`runs/route_r20.rst`).
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
@@ -91,7 +94,7 @@ gave each (records in `runs/`).
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R19 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | commit 50d3463 |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on C17: hold met at every corner in both modes (worst +0.035 ns), 1.65% of cells touched, hold buffers 0.46% of the cell area, taps, frozen items, equivalence, DRC, LVS pass; setup -7.10 ns at ss, 473 transition and 18 capacitance pins and 2 antenna nets over, behind changed nets that the global route sent round the logic area (not signed off) | IT-C17 (release run of commit 9dcda85), IT6 |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R19: hold met at every corner in both modes (worst +0.035 ns), 1.82% of cells touched, hold buffers 0.24% of the cell area, taps, frozen items, equivalence, antennas, DRC, LVS pass; setup -2.775 ns at ss and 69 transition and 3 capacitance pins over, on 7 nets that the ECO's later rounds routed round the search area (not signed off) | IT11 (RTL before DR-79) |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
