@@ -167,7 +167,9 @@ SIGNOFF FAIL with 25 checks passed:
 
 Antennas pass, so their row is removed. The mutants check of the stepping
 had no row of its own; it now has one that points to the base revision's
-(same RTL and benches, same 25 of 30). The electrical and setup rows give
+(same RTL and benches, same 25 of 30). ``signoff run --only
+antenna,mutants`` with the new list passed antennas and left mutants open,
+so every failure of IT11's sign-off is now a listed one. The electrical and setup rows give
 IT11's figures. Hold met at every corner in both modes with the 60 ps
 uncertainty, the frozen items, equivalence, gate-level simulation, DRC and
 LVS passed, 1.82% of the cells were touched (at most 3%), and
