@@ -1586,7 +1586,11 @@ The ECO reads the base revision's routed database and its extracted
 parasitics, repairs transition and capacitance against the 1.0 ns limit,
 then hold at the raised uncertainty in both modes, and setup only where the
 new cells cost it. Unchanged cells are locked while the new and resized cells
-are legalized, and only the nets on new, resized or moved cells are routed
-again. The netlist is compared with the base revision's synthesis, which is
+are legalized. The first round routes every signal net again from its
+global route, and each later round routes only the nets on new, resized or
+moved cells, the nets still over a limit, and each net that the last round
+routed at over twice its estimate together with the local nets around it.
+Each round is extracted as sign-off extracts, and up to three rounds are
+run. The netlist is compared with the base revision's synthesis, which is
 the unchanged RTL, and the layout with the base database for the frozen
 items.
