@@ -98,7 +98,17 @@ Stage                         R18 (RTL of commit 50d3463)     R20
 Placement, setup WNS / TNS    -0.202 / -0.786 ns              -0.049 / -0.172 ns
 After the tree                -1.210 / -741.9 ns              -1.232 / -485.9 ns
 Global route                  -0.367 / -39.1 ns, overflow 0   -0.491 / -42.3 ns, overflow 0
+First repair round, routed    -0.548 / -3.73 ns               -0.547 / -9.95 ns
+Second round, routed          -0.098 / -0.40 ns               -0.052 / -0.15 ns
+Second round, kept ECO state  -0.079 ns, hold +0.043 ns       +0.062 ns, hold +0.007 ns
 ============================= =============================== ===============================
+
+The setup figures are the flow's own extraction at ss, and hold is the
+flow's figure at ff. R20's second round ends with setup met and no pin
+over a limit or net over the antenna ratio, but with 7 ps of hold at ff
+(R18: 43 ps). The sizing stage then resized 31 cells on the paths under
+0.10 ns (estimate +0.114 ns, hold +0.007 ns) and routed every signal net
+again.
 
 4. IT11: the stepping with a third round, on R19
 ================================================

@@ -678,10 +678,10 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - R20
      - RTL of commit 5f7ee79 (DR-79 gate), flow of commit 23df674, 50,530 cells
-     - global route (detailed route running at landing)
-     - -0.491 (global route)
-     - -42.3
-     - 0.073
+     - second repair round routed (+0.062 ns, hold +0.007 ns at ff); sizing stage running at landing
+     - +0.062
+     - 0
+     - 0.007
      - 0
      - --
      - 48%
