@@ -738,7 +738,7 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         set neighbours [crossing_nets $detours 10]
-        puts "Round $round: [dict size $neighbours] nets whose routes cross a detour's pins are routed again with it"
+        puts "Round $round: [dict size $neighbours] local nets around the detours are routed again with them"
         set unchanged_nets [dict merge $unchanged_nets $neighbours]
     }
     puts "Round $round: [dict size $unchanged_nets] nets that no repair changed are routed again"

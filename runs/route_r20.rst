@@ -108,7 +108,16 @@ flow's figure at ff. R20's second round ends with setup met and no pin
 over a limit or net over the antenna ratio, but with 7 ps of hold at ff
 (R18: 43 ps). The sizing stage then resized 31 cells on the paths under
 0.10 ns (estimate +0.114 ns, hold +0.007 ns) and routed every signal net
-again.
+again:
+
+.. code-block:: text
+
+   ECO state 0: setup 0.069 ns, hold 0.005 ns, 0 pins over a limit, 7 antenna nets
+   ECO state 1: setup 0.077 ns, hold 0.030 ns, 0 pins over a limit, 0 antenna nets
+   ECO: state 1 kept
+
+R20's final database and hand-off views were written, and its sign-off was
+running at landing.
 
 4. IT11: the stepping with a third round, on R19
 ================================================
@@ -191,7 +200,6 @@ LVS passed, 1.82% of the cells were touched (at most 3%), and
 5. Not run
 ==========
 
-R20's repair rounds, sizing stage and final views, its sign-off, and the
-stepping on R20 were not finished at landing. IT11 and its sign-off are of
+R20's sign-off and the stepping on R20 were not finished at landing. IT11 and its sign-off are of
 R19, whose RTL is before DR-79. The clock and scan-shift reports of IT11
 were not run.

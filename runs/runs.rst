@@ -678,10 +678,10 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - R20
      - RTL of commit 5f7ee79 (DR-79 gate), flow of commit 23df674, 50,530 cells
-     - second repair round routed (+0.062 ns, hold +0.007 ns at ff); sizing stage running at landing
-     - +0.062
+     - final views (sizing stage kept ECO state 1); sign-off running at landing
+     - +0.077
      - 0
-     - 0.007
+     - 0.030
      - 0
      - --
      - 48%

@@ -43,8 +43,9 @@ It fails on R19 and passes on the placement of the present RTL (gate setup
 +6.8 ns or more at ss, placement estimate).
 
 The layout of the present RTL (run R20, the committed flow from synthesis)
-was in its sizing stage at landing. Its second repair round met setup on
-the flow's extraction at ss (+0.062 ns) with 7 ps of hold at ff. The figures of the table marked R19 are of the
+reached its final views, with setup met on the flow's extraction at ss
+(+0.077 ns), hold +0.030 ns at ff, and no pin over a limit or net over the
+antenna ratio. Its sign-off was running at landing. The figures of the table marked R19 are of the
 RTL before DR-79 (commit 50d3463), laid out by the committed flow (run R18
 from synthesis to its second repair round, and then the path sizing stage).
 That sign-off passed every check except the two that `signoff/pending`
