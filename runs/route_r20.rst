@@ -119,6 +119,8 @@ again:
 R20's final database and hand-off views were written, and its sign-off was
 running at landing.
 
+.. image:: img/numbat_tm_route_r20.png
+
 4. IT11: the stepping with a third round, on R19
 ================================================
 
