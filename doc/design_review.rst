@@ -1034,17 +1034,20 @@ At ff the worst setup slack over every SRAM input is +5.436 ns.
      - Fixed in the RTL. The copy is ANDed into the port-0 enable of the
        four macros, a path that sign-off times, so ``csb0`` is inactive at
        every edge from the one after the copy asserts to its release.
-       Not yet laid out: run R19 is of the RTL before this fix.
-     - ``make reset-check`` on R19 (fails: no timed path to ``csb0``).
-       The layout of the fixed RTL is to show the gate paths' slack.
+       On run R20, the layout of the fixed RTL, the gate paths have
+       +6.342 ns of setup at ss and +1.035 ns of hold at ff or more.
+     - ``make reset-check`` on R19 (fails: no timed path to ``csb0``) and
+       on R20 at ss and ff (passes)
    * - DR-80
      - The layout R19 and the stepping on it are of the RTL before DR-79,
        so the present RTL and R19's netlist differ at ``csb0`` of the four
        macros in the cycles after a core reset asserts.
      - moderate
-     - Open until the fixed RTL is laid out and signed off (run R20).
-       The README says which RTL each figure is of.
-     - Run R20
+     - Closed for the base revision. Run R20 lays out the fixed RTL, and
+       its sign-off leaves only the two listed items open. The stepping is
+       still of R19 until it is run on R20, and the README says which RTL
+       each figure is of.
+     - Sign-off of run R20
    * - DR-81
      - The reset report's guard against untraced clear arcs (no path
        found) no longer works once the gate gives a timed path to

@@ -116,8 +116,50 @@ again:
    ECO state 1: setup 0.077 ns, hold 0.030 ns, 0 pins over a limit, 0 antenna nets
    ECO: state 1 kept
 
-R20's final database and hand-off views were written, and its sign-off was
-running at landing.
+``make signoff-run`` on R20 gave SIGNOFF OPEN, with only the listed items
+open:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 301 s
+   PASS  electrical   19 of 19 items passed, 301 s
+   PASS  clocks       13 of 13 items passed, 445 s
+   OPEN  sdc          21 of 23 items passed, 446 s
+   OPEN  mutants      1 of 2 items passed, 767 s
+   PASS  lvs          11 of 11 items passed, 986 s
+   PASS  drc          3 of 3 items passed, 1731 s
+   SIGNOFF OPEN numbat_tm-base (not signed off): 27 passed; open: mutants, sdc
+
+================================================ =================== ===================
+Figure                                           R19                 R20
+================================================ =================== ===================
+Setup WNS at ss, func (ns)                       +0.044              +0.077
+Setup at tt and ff, func; ss in shift (ns)       +3.714, +4.364;     +3.449, +4.401;
+                                                 +8.240              +8.071
+Hold WNS, worst corner and mode (ns)             +0.044 (ff)         +0.030 (ff)
+Placed cells, utilization                        69,392; 49.4%       69,371; 49.5%
+Clock latency, skew at ss (ns); clock slew (ps)  3.965, 1.067; 127   4.105, 1.090; 134
+Port skew at ss, func (ns)                       0.465               0.123
+IR drop, power                                   0.70%, 192.1 mW     0.70%, 194.6 mW
+DRC, LVS, router violations, antenna nets        0, clean, 0, 0      0, clean, 0, 0
+================================================ =================== ===================
+
+The reset check passed on R20 with the sign-off extraction:
+
+.. code-block:: text
+
+   RESET GATE u_group_mem setup at slow: slack 6.342 ns
+   RESET GATE u_drr_mem hold at fast: slack 1.035 ns
+   RESET ARCS setup at slow: 463 of 568 SRAM inputs reached, worst slack -4.948 ns at u_link_b1_lo.u_macro/addr1[5]
+   RESET CHECK PASS
+
+The clear arcs still reach SRAM inputs late at ss, as they must with this
+reset tree, but the kept macros' port 0 is held off by the gate at every
+such edge. ``make clock-report`` read a mean clock arrival of 4.105 ns at
+ss, 0.105 ns over the specification's budget of 4.0 ns, with setup met.
+That miss is listed in ``signoff/pending``. The power and the paths that
+touch the SRAMs are estimates, since the SRAM timing views are typical
+only.
 
 .. image:: img/numbat_tm_route_r20.png
 
@@ -202,6 +244,6 @@ LVS passed, 1.82% of the cells were touched (at most 3%), and
 5. Not run
 ==========
 
-R20's sign-off and the stepping on R20 were not finished at landing. IT11 and its sign-off are of
+The stepping on R20 has not been run. IT11 and its sign-off are of
 R19, whose RTL is before DR-79. The clock and scan-shift reports of IT11
 were not run.

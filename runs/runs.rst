@@ -678,7 +678,7 @@ deciding runs follow the table.
      - ``route_r19.rst``
    * - R20
      - RTL of commit 5f7ee79 (DR-79 gate), flow of commit 23df674, 50,530 cells
-     - final views (sizing stage kept ECO state 1); sign-off running at landing
+     - sign-off: OPEN, every check passes but mutants and the derate reading (both listed)
      - +0.077
      - 0
      - 0.030

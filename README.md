@@ -8,9 +8,9 @@ round-robin with a token-bucket shaper each. Copies leave towards the buffer
 reader on a 64-bit stream, and dropped copies release their packet handles. The
 block is implemented in sky130hd at 79 MHz (12.66 ns) with ten SRAM macros.
 
-![Routed design, run R19](runs/img/numbat_tm_route_r19.png)
+![Routed design, run R20](runs/img/numbat_tm_route_r20.png)
 
-The picture shows met1 to met3 of run R19's GDS (``make route-image``): the
+The picture shows met1 to met3 of run R20's GDS (``make route-image``): the
 ten SRAMs in two rows along the north and south edges and the logic in the
 center band between them, spread under columns 2 to 4 over the band's full
 height.
@@ -42,18 +42,17 @@ path to meet setup and hold and the copy to hold `csb0` by case analysis.
 It fails on R19 and passes on the placement of the present RTL (gate setup
 +6.8 ns or more at ss, placement estimate).
 
-The layout of the present RTL (run R20, the committed flow from synthesis)
-reached its final views, with setup met on the flow's extraction at ss
-(+0.077 ns), hold +0.030 ns at ff, and no pin over a limit or net over the
-antenna ratio. Its sign-off was running at landing. The figures of the table marked R19 are of the
-RTL before DR-79 (commit 50d3463), laid out by the committed flow (run R18
-from synthesis to its second repair round, and then the path sizing stage).
-That sign-off passed every check except the two that `signoff/pending`
-lists: the mutants, and the command's reading of the SRAM check derate
-(`tool:`). Setup was met at every corner in both modes (+0.044 ns at ss),
-hold +0.044 ns at ff, no pin over a transition or capacitance limit, no net
-over the antenna ratio, and DRC, LVS, IR drop, crossings, gate-level
-simulation and equivalence passed (`runs/route_r19.rst`).
+The layout of the present RTL is run R20 (the committed flow from
+synthesis). Its sign-off gave SIGNOFF OPEN with 27 checks passed, and only
+the two listed items open: the mutants, and the command's reading of the
+SRAM check derate (`tool:`). Setup is met at every corner in both modes
+(+0.077 ns at ss), hold +0.030 ns at ff, no pin is over a transition or
+capacitance limit, no net over the antenna ratio, and DRC, LVS, IR drop,
+crossings, gate-level simulation and equivalence pass. `make reset-check`
+passes at ss and ff (gate setup +6.3 ns or more, hold +1.0 ns or more). The
+mean clock insertion at ss is 4.105 ns, 0.105 ns over the specification's
+budget, which is listed. Run R19 is of the RTL before DR-79
+(`runs/route_r19.rst`, `runs/route_r20.rst`).
 
 The industrial stepping is not signed off. On R19 (run IT11) its ECO, now
 with up to three rounds and a buffer halfway along a long single-load net,
@@ -77,31 +76,31 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
 | Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
-| Setup at ss 1.60 V 100 C, func | met | +0.044 ns (R19: the second repair round read -0.079 ns on 7 endpoints, and the sizing stage resized 46 cells on their paths); RTL of commit 22c9fe9: -0.118 ns (R17) | R19, R18, R17 |
-| Setup at tt and ff, func; setup in shift | met | met (+3.714 ns at tt, +4.364 ns at ff, +8.240 ns in shift at ss) | R19 |
-| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.044 ns, ff) | R19 |
-| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R19 |
-| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 3.97 ns mean, 1.07 ns skew with the useful skew | R19 |
-| Port skew at the port registers | 0.5 ns | 0.465 ns at ss | R19 |
-| Clock transition | 150 ps at tt | 127 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R19, R13 |
-| Utilization of the synthesized netlist | 45% | 45.5% (50,789 cells) | synthesis of R18 |
+| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); RTL before DR-79: +0.044 ns (R19) | R20, R19 |
+| Setup at tt and ff, func; setup in shift | met | met (+3.449 ns at tt, +4.401 ns at ff, +8.071 ns in shift at ss) | R20 |
+| Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.030 ns, ff) | R20 |
+| Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R20 |
+| Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 4.10 ns mean (over the 4.0 ns budget by 0.10 ns), 1.09 ns skew with the useful skew; R19: 3.97 ns | R20, R19 |
+| Port skew at the port registers | 0.5 ns | 0.123 ns at ss in func (0.585 ns in shift, where the bar is 1.5 ns) | R20 |
+| Clock transition | 150 ps at tt | 134 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R20, R13 |
+| Utilization of the synthesized netlist | 45% | 45.5% (50,530 cells) | synthesis of R20 |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
-| Standard cells | about 36,000 planned | 50,789 after synthesis; 69,392 placed with buffers, taps, decap and diodes | R18, R19 |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.5 mV) | R19 |
-| Power on the workload | reported | 192.1 mW (estimate) | R19 |
-| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R19 |
-| Antennas | clean | 0 nets | R19 |
-| Equivalence, RTL comparison, structure, crossings | pass | pass (R18 failed crossings on one unlisted name, since listed) | R19 |
-| Bench | every run passes | 12 of 12, and the 10 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | commit 50d3463 |
-| Gate-level simulation | every run passes on both netlists | 24 of 24 | R19 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | commit 50d3463 |
+| Standard cells | about 36,000 planned | 50,530 after synthesis; 69,371 placed with buffers, taps, decap and diodes | R20 |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R20 |
+| Power on the workload | reported | 194.6 mW (estimate) | R20 |
+| DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R20 |
+| Antennas | clean | 0 nets | R20 |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | R20 |
+| Bench | every run passes | 12 of 12, and the 8 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | R20 sign-off, commit 5f7ee79 |
+| Gate-level simulation | every run passes on both netlists | 24 of 24 | R20 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | R20 sign-off |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
 | Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R19: hold met at every corner in both modes (worst +0.035 ns), 1.82% of cells touched, hold buffers 0.24% of the cell area, taps, frozen items, equivalence, antennas, DRC, LVS pass; setup -2.775 ns at ss and 69 transition and 3 capacitance pins over, on 7 nets that the ECO's later rounds routed round the search area (not signed off) | IT11 (RTL before DR-79) |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-the layout and sign-off of the present RTL (R20) and of its stepping, the
-mutants figure, and the command's reading of the SRAM check derate.
+the stepping on R20 and its sign-off, the mutants figure, the clock
+insertion budget, and the command's reading of the SRAM check derate.
 
 ## Documents
 
