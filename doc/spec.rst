@@ -1589,7 +1589,7 @@ new cells cost it. Unchanged cells are locked while the new and resized cells
 are legalized. The first round routes every signal net again from its
 global route, and each later round routes only the nets on new, resized or
 moved cells, the nets still over a limit, and each net that the last round
-routed at over twice its estimate together with the local nets around it.
+routed at over twice its estimate.
 Each round is extracted as sign-off extracts, and up to three rounds are
 run. The netlist is compared with the base revision's synthesis, which is
 the unchanged RTL, and the layout with the base database for the frozen

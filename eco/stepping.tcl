@@ -625,39 +625,6 @@ proc extract_round {round} {
     }
 }
 
-# Local signal nets (pin box under 150 um a side) whose pin boxes overlap
-# the pin box of a detour, widened by margin um. Long nets keep their routes. A detour that is routed again alone meets the same full tracks and goes
-# round again: on IT11, u_search.held_now[299] came out at nine times its
-# base length in the second round and again in the third. Routed again
-# together, the nets share the tracks, as in the first round.
-proc crossing_nets {detours margin} {
-    set block [ord::get_db_block]
-    set grow  [expr {round($margin * [$block getDbUnitsPerMicron])}]
-    set local [expr {150 * [$block getDbUnitsPerMicron]}]
-    set boxes {}
-    dict for {name net} $detours {
-        if {[$block findNet $name] eq "NULL"} continue
-        set box [$net getTermBBox]
-        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-                            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-    }
-    set found [dict create]
-    if {![llength $boxes]} { return $found }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        set wire [$net getTermBBox]
-        if {[$wire dx] > $local || [$wire dy] > $local} continue
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$wire xMin] <= $x1 && [$wire xMax] >= $x0 && [$wire yMin] <= $y1 && [$wire yMax] >= $y0} {
-                dict set found [$net getName] $net
-                break
-            }
-        }
-    }
-    return $found
-}
-
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
@@ -737,9 +704,6 @@ for {set round 1} {$round <= 3} {incr round} {
                 dict set unchanged_nets $name $net
             }
         }
-        set neighbours [crossing_nets $detours 10]
-        puts "Round $round: [dict size $neighbours] local nets around the detours are routed again with them"
-        set unchanged_nets [dict merge $unchanged_nets $neighbours]
     }
     puts "Round $round: [dict size $unchanged_nets] nets that no repair changed are routed again"
 

@@ -207,9 +207,27 @@ first round every signal net is routed again together and only 3 changed
 nets detoured. In the later rounds only the changed nets are routed, around
 the routes of all the others, and in the full search area the global router
 sends some of them round it. Routing a detour again alone took it round
-again. This is the fault of IT-C17 in a smaller form. The next change is to
-route each detoured net again together with the nets whose routes cross its
-bounding box, so that they share the tracks as in the first round.
+again. This is the fault of IT-C17 in a smaller form.
+
+IT12 (commit bd0512a, on R19) routed each detour of the last round again
+together with the local nets around it (pin box under 150 um a side,
+overlapping the detour's pin box widened by 10 um). Its first round repeated
+IT11's. In the second round 1,481 such nets were routed again with the 3
+detours of the first, and it came out no better than IT11's:
+
+.. code-block:: text
+
+   round2/routed func_ss_100C_1v60     setup WNS   -2.664 ns  TNS    -17.346 ns  hold WNS    0.183 ns
+   round2/routed pins over a slew, capacitance or fanout limit: 82
+   Round 2: 9 changed nets routed at over twice their estimate
+   Round 3: 17 cells changed, 3853 nets routed again
+
+Freeing the local tracks did not keep the changed nets from going round, so
+the cause is not only the other nets' routes. The change was taken out again,
+and the committed stepping is IT11's. IT12 was stopped in its third round at
+the end of the session. The next step is to read the global route of one
+such net in its second round (its guides and the congestion of the cells it
+crosses), which was not done here.
 
 IT11's sign-off (``make signoff-run CONFIG=signoff/numbat_tm_it.toml``) gave
 SIGNOFF FAIL with 25 checks passed:

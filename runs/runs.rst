@@ -696,3 +696,13 @@ deciding runs follow the table.
      - 0
      - 50%
      - ``route_r20.rst``
+   * - IT12
+     - stepping ECO of commit bd0512a (detours routed again with the local nets around them) on R19
+     - second round routed: -2.664 ns, 82 pins over on 11 nets, 9 detours; change taken out; stopped in its third round
+     - -2.664
+     - -17.3
+     - 0.035
+     - no warning
+     - --
+     - 50%
+     - ``route_r20.rst``

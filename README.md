@@ -62,9 +62,10 @@ sent 7 short nets in the search area round it (one at nine times its base
 length). Its sign-off read setup -2.775 ns at ss on 10 endpoints and 69
 pins over the 1.0 ns transition limit, all on those nets. Hold (60 ps at
 every corner and mode), the frozen items, equivalence, DRC, LVS, antennas,
-the 3% cell budget (1.82%) and the hold-buffer area (0.24%) passed. The
-stepping must be run again on R20, with those nets routed again together
-with their neighbours (`runs/route_r20.rst`).
+the 3% cell budget (1.82%) and the hold-buffer area (0.24%) passed. Routing those nets
+again together with the local nets around them (run IT12) did not help, so
+that change was taken out, and the cause is still open. The stepping must
+be run again on R20 (`runs/route_r20.rst`).
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
