@@ -224,8 +224,7 @@ detours of the first, and it came out no better than IT11's:
 
 Freeing the local tracks did not keep the changed nets from going round, so
 the cause is not only the other nets' routes. The change was taken out again,
-and the committed stepping is IT11's. IT12 was stopped in its third round at
-the end of the session. The next step is to read the global route of one
+and the committed stepping is IT11's. IT12 was stopped in its third round. The next step is to read the global route of one
 such net in its second round (its guides and the congestion of the cells it
 crosses), which was not done here.
 
