@@ -132,8 +132,8 @@ sram-derate-case`), and the directed bench runs beyond the sign-off list
 (`make directed-runs`, built with assertions). The directed runs
 `ingress_node_wait`, `readback_in_visit`, `refill_under_load`, `drr_pairs` and
 `drr_pairs_swept` failed on the RTL of commit 488e087 and pass on the present
-RTL. CI took 26 minutes (11 steps passed) on a clean clone of commit a2371e8
-on 15 cores, beside a layout run and a stepping run of the flow.
+RTL. CI took 25 minutes (11 steps passed) on a clean clone of commit 1211227
+on 15 cores.
 
 The sign-off command's constraint check reads the 0.90 early derate on the SRAM
 checks as a derate that helps. Every hold constraint of both SRAM models is
