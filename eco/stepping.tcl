@@ -604,6 +604,84 @@ proc route_changed {} {
     error "detailed route stopped five times on pins without access"
 }
 
+# Against the stored routes of every other net, the global router finds the
+# gcells of the search area full and routes changed nets round it. On the
+# second round of run IT11, u_search.held_now[299], three pins within 99 um,
+# got guides whose box measured 538 um across and reached 317 um north of
+# its pins. A changed net whose guides span more than twice its pins plus
+# four gcells gets one guide over its pins' box, one gcell wider, on each
+# routing layer instead, and the detailed router finds its tracks there.
+proc open_guides {nets} {
+    set block  [ord::get_db_block]
+    set tech   [[ord::get_db] getTech]
+    set dbu    [$block getDbUnitsPerMicron]
+    set gcell  [expr {int(6.9 * $dbu)}]
+    set layers {}
+    foreach name {met1 met2 met3 met4} {
+        lappend layers [$tech findLayer $name]
+    }
+    set opened 0
+    dict for {name net} $nets {
+        if {[$net getSigType] eq "CLOCK"} continue
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} continue
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set gx0 $x0
+        set gy0 $y0
+        set gx1 $x1
+        set gy1 $y1
+        foreach guide $guides {
+            set box [$guide getBox]
+            set gx0 [expr {min($gx0, [$box xMin])}]
+            set gy0 [expr {min($gy0, [$box yMin])}]
+            set gx1 [expr {max($gx1, [$box xMax])}]
+            set gy1 [expr {max($gy1, [$box yMax])}]
+        }
+        if {($gx1 - $gx0) + ($gy1 - $gy0) <= 2 * (($x1 - $x0) + ($y1 - $y0)) + 4 * $gcell} continue
+
+        set pin_guides {}
+        foreach guide $guides {
+            if {[$guide isConnectedToTerm]} {
+                set box [$guide getBox]
+                lappend pin_guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        $net clearGuides
+        foreach pin_guide $pin_guides {
+            lassign $pin_guide layer via bx0 by0 bx1 by1
+            set box [odb::Rect]
+            $box init $bx0 $by0 $bx1 $by1
+            odb::dbGuide_create $net $layer $via $box 0
+        }
+        set box [odb::Rect]
+        $box init [expr {($x0 / $gcell - 1) * $gcell}] [expr {($y0 / $gcell - 1) * $gcell}] \
+                  [expr {($x1 / $gcell + 2) * $gcell}] [expr {($y1 / $gcell + 2) * $gcell}]
+        foreach layer $layers upper [lrange $layers 1 end] {
+            odb::dbGuide_create $net $layer $layer $box 0
+            if {$upper ne ""} {
+                odb::dbGuide_create $net $layer $upper $box 0
+            }
+        }
+        incr opened
+        puts [format "Guides opened: %s, pins %.0f um, guides %.0f um" $name \
+            [expr {(($x1 - $x0) + ($y1 - $y0)) / double($dbu)}] [expr {(($gx1 - $gx0) + ($gy1 - $gy0)) / double($dbu)}]]
+    }
+    puts "Changed nets given open guides: $opened"
+}
+
 # Parasitics of a routed round, extracted as sign-off extracts them and read
 # in place of the estimates. Extraction rewrites the wires without the
 # router's patches, so it runs on a copy of the database in a session of its
@@ -755,6 +833,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "Round $round: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$round.rpt
+    open_guides $rerouted
     global_connect
     route_changed
 
