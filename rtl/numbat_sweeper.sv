@@ -171,22 +171,32 @@ module numbat_sweeper
 
   assign sweep_start = read_issue & (sweep_index == '0);
 
-  // A sweep that has run for 2,048 cycles, twice its length at one read per
-  // two cycles, stops the visit's bursts so that it ends well inside the
-  // 1,024 ticks that a credit step may span
+  // A sweep is late once the reads it has left, up to and including the
+  // next sweep's first, would take it past 3,072 cycles at one read per two
+  // cycles. The visit then takes no bursts, so the next sweep still starts
+  // inside the 1,024 ticks (3,236 cycles) that a credit step may span.
   logic [11:0] sweep_cycles;
+  logic [10:0] reads_left_cycles;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_cycles <= '0;
     end else if (sweep_start) begin
       sweep_cycles <= '0;
-    end else if (!sweep_cycles[11]) begin
+    end else if (!(&sweep_cycles)) begin
       sweep_cycles <= sweep_cycles + 1'b1;
     end
   end
 
-  assign sweep_late = sweep_cycles[11];
+  assign reads_left_cycles = (sweep_index == '0) ? 11'd2 : 11'd1026 - {1'b0, sweep_index, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_late <= 1'b0;
+    end else begin
+      sweep_late <= ({1'b0, sweep_cycles} + {2'b00, reads_left_cycles}) >= 13'd3072;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

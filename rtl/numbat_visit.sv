@@ -169,10 +169,12 @@ module numbat_visit
   logic [HANDLE_W-1:0]  wait_handle;
   logic                 wait_quantum_valid;
   logic [QUANTUM_W-1:0] wait_quantum;
+  logic                 wait_resume;
 
   logic                 link_valid     [2];
   logic                 link_fresh     [2];
   logic                 link_bypass    [2];
+  logic                 link_resume    [2];
   context_t             link_context   [2];
   logic [SUB_W-1:0]     link_fresh_subscriber [2];
 
@@ -185,6 +187,7 @@ module numbat_visit
   node_word_t           ready_word [2];
 
   logic                 run_valid;
+  logic                 run_resume;
   logic                 run_done;
   logic                 run_emptied;
   logic [1:0]           run_state;
@@ -192,9 +195,12 @@ module numbat_visit
   node_word_t           run_word;
 
   logic                 closing_valid;
+  logic                 closing_resume;
   logic                 closing_emptied;
   logic                 closing_requeue;
   context_t             closing_context;
+
+  logic [NUM_SUBSCRIBERS-1:0] resume_pending;
 
   logic                 credit_valid;
   logic [SUB_W-1:0]     credit_subscriber;
@@ -363,6 +369,8 @@ module numbat_visit
   logic               run_conflict;
   logic               next_conflict;
   logic               continues;
+  logic               next_continues;
+  logic               suspends;
   logic               conflict;
   logic [LEN_W-1:0]   run_length;
   logic [LEN_W-1:0]   next_length;
@@ -425,9 +433,10 @@ module numbat_visit
   // The first ready word is the copy handed over by the enqueue, and no
   // running copy can be taken: there is none, or it was promoted at the
   // last decision without fitting its deficit. When the next context holds
-  // a copy of the same packet, the visit ends with this copy, so the
-  // decision reads no link word and copies appended behind it wait for the
-  // next visit. The handle compare is made a cycle ahead.
+  // a copy of the same packet, the visit is suspended after this copy, so
+  // the decision reads no link word and the members behind it keep their
+  // slots. A suspended visit resumes later without a new quantum. The
+  // handle compare is made a cycle ahead.
   assign promotes_handed  = next_ok & ready_context[0].bypassed & (~run_word_ok | run_unfit);
   assign ready_next       = ready_valid[1] ? ready_context[1] : flight_context;
   assign same_packet_next = (ready_valid[1] | flight_valid) & ready_next.bypassed
@@ -507,7 +516,7 @@ module numbat_visit
 
   always_comb begin
     requeue_context           = held_update(run_context);
-    requeue_context.deficit   = restart_deficit;
+    requeue_context.deficit   = run_resume ? run_context.deficit : restart_deficit;
     requeue_context.tokens    = run_tokens_now;
     requeue_context.dequeued  = 1'b0;
     requeue_context.only_copy = 1'b0;
@@ -537,6 +546,9 @@ module numbat_visit
   assign next_alone          = ~run_valid & ~pick_held & ~wait_valid & ~link_valid[0] & ~link_valid[1]
                              & ~flight_valid & ~ready_valid[1] & ~closing_valid & search_empty_last;
 
+  assign next_continues = next_next[NODE_W] & next_keeps_tokens & (~next_spends_deficit | next_alone);
+  assign suspends       = dequeue & ~fit_run & copy_only & next_continues;
+
   always_comb begin
     if (fit_run) begin
       out_word    = run_word_now;
@@ -548,7 +560,7 @@ module numbat_visit
       out_word    = next_word_now;
       out_context = ready_context[0];
       out_next    = next_next;
-      continues   = next_next[NODE_W] & next_keeps_tokens & (~next_spends_deficit | next_alone) & ~copy_only;
+      continues   = next_continues & ~copy_only;
       conflict    = next_conflict;
     end
   end
@@ -813,10 +825,14 @@ module numbat_visit
 
   assign fresh_quantum = wait_quantum_valid ? wait_quantum : drr_read.quantum;
 
-  // Quantum added at the visit start
+  logic                fresh_resume;
+
+  // Quantum added at the visit start, unless the visit resumes
+  assign fresh_resume  = link_fresh[0] ? link_resume[0] : link_resume[1];
   assign deficit_sum   = {1'b0, drr_read.deficit} + {2'b00, fresh_quantum};
   assign deficit_cap   = {1'b0, fresh_quantum} + DEFICIT_W'(LEN_MAX);
-  assign fresh_deficit = (deficit_sum > {1'b0, deficit_cap}) ? deficit_cap : deficit_sum[DEFICIT_W-1:0];
+  assign fresh_deficit = fresh_resume ? drr_read.deficit
+                       : (deficit_sum > {1'b0, deficit_cap}) ? deficit_cap : deficit_sum[DEFICIT_W-1:0];
 
   logic                fresh_bypass;
   logic [SUB_W-1:0]    fresh_subscriber;
@@ -887,10 +903,12 @@ module numbat_visit
       wait_handle        <= '0;
       wait_quantum_valid <= 1'b0;
       wait_quantum       <= '0;
+      wait_resume        <= 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         link_valid[slot]            <= 1'b0;
         link_fresh[slot]            <= 1'b0;
         link_bypass[slot]           <= 1'b0;
+        link_resume[slot]           <= 1'b0;
         link_fresh_subscriber[slot] <= '0;
         link_context[slot]          <= '0;
       end
@@ -904,6 +922,7 @@ module numbat_visit
       wait_handle        <= pick_handle;
       wait_quantum_valid <= quantum_write & (quantum_subscriber == wait_subscriber) & wait_valid;
       wait_quantum       <= quantum_value;
+      wait_resume        <= resume_pending[pick_held_subscriber] & ~pick_bypass;
 
       // Hold with fresh table data taken in
       for (int slot = 0; slot < 2; slot++) begin
@@ -921,6 +940,7 @@ module numbat_visit
         if (wait_slot[slot]) begin
           link_fresh[slot]             <= 1'b1;
           link_bypass[slot]            <= wait_bypass;
+          link_resume[slot]            <= wait_resume;
           link_fresh_subscriber[slot]  <= wait_subscriber;
           link_context[slot].node      <= wait_node;
           link_context[slot].only_copy <= wait_only_copy & ~appended(wait_node);
@@ -1070,6 +1090,7 @@ module numbat_visit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_valid   <= 1'b0;
+      run_resume  <= 1'b0;
       run_done    <= 1'b0;
       run_emptied <= 1'b0;
       run_state   <= WORD_NONE;
@@ -1099,6 +1120,7 @@ module numbat_visit
 
       if (dequeue) begin
         run_valid   <= 1'b1;
+        run_resume  <= suspends;
         run_context <= held_update(run_after);
         if (continues) begin
           run_done    <= 1'b0;
@@ -1111,6 +1133,7 @@ module numbat_visit
         end
       end else if (promote) begin
         run_valid          <= 1'b1;
+        run_resume         <= 1'b0;
         run_done           <= 1'b0;
         run_emptied        <= 1'b0;
         run_context        <= held_update(ready_context[0]);
@@ -1167,6 +1190,7 @@ module numbat_visit
 
   always_ff @(posedge clk) begin
     if (run_leaves) begin
+      closing_resume         <= run_done & run_resume;
       closing_emptied        <= run_done & run_emptied;
       closing_context        <= run_context;
       closing_context.tokens <= run_tokens_now;
@@ -1195,6 +1219,21 @@ module numbat_visit
   assign eligible_write      = closing_valid;
   assign eligible_subscriber = closing_context.subscriber;
   assign eligible_value      = ~closing_tokens[TOKEN_W-1] & (closing_tokens != '0);
+
+  // Suspended visits released to the search. The table keeps the deficit,
+  // and the next pick takes the mark so that no quantum is added again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_pending <= '0;
+    end else begin
+      if (pick_issue) begin
+        resume_pending[pick_held_subscriber] <= 1'b0;
+      end
+      if (closing_valid & ~closing_requeue & closing_resume) begin
+        resume_pending[closing_context.subscriber] <= 1'b1;
+      end
+    end
+  end
 
   // Quantum and deficit port 0
   always_comb begin
