@@ -788,10 +788,15 @@ for {set round 1} {$round <= 3} {incr round} {
     # Legalization
     # Cells that this round left as they were are locked, so only new and
     # resized cells move.
+    # The padding keeps new cells off the tie cells, and is taken off for
+    # the check: on run R20 two tie cells at the east edge (_87343__29453,
+    # _87344__29454) abut antenna diodes that the base's antenna repair
+    # placed, which the check reports although DRC passes there.
     set locked [lock_cells $start]
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     unlock $locked
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
 
     set changed {}
