@@ -169,7 +169,6 @@ module numbat_visit
   logic [HANDLE_W-1:0]  wait_handle;
   logic                 wait_quantum_valid;
   logic [QUANTUM_W-1:0] wait_quantum;
-  logic                 wait_resume;
 
   logic                 link_valid     [2];
   logic                 link_fresh     [2];
@@ -201,6 +200,10 @@ module numbat_visit
   context_t             closing_context;
 
   logic [NUM_SUBSCRIBERS-1:0] resume_pending;
+  logic [SUB_W-1:0]           resume_subscriber;
+  logic                       resume_read;
+  logic                       resume_set;
+  logic [SUB_W-1:0]           resume_set_subscriber;
 
   logic                 credit_valid;
   logic [SUB_W-1:0]     credit_subscriber;
@@ -903,7 +906,6 @@ module numbat_visit
       wait_handle        <= '0;
       wait_quantum_valid <= 1'b0;
       wait_quantum       <= '0;
-      wait_resume        <= 1'b0;
       for (int slot = 0; slot < 2; slot++) begin
         link_valid[slot]            <= 1'b0;
         link_fresh[slot]            <= 1'b0;
@@ -922,7 +924,6 @@ module numbat_visit
       wait_handle        <= pick_handle;
       wait_quantum_valid <= quantum_write & (quantum_subscriber == wait_subscriber) & wait_valid;
       wait_quantum       <= quantum_value;
-      wait_resume        <= resume_pending[pick_held_subscriber] & ~pick_bypass;
 
       // Hold with fresh table data taken in
       for (int slot = 0; slot < 2; slot++) begin
@@ -940,7 +941,7 @@ module numbat_visit
         if (wait_slot[slot]) begin
           link_fresh[slot]             <= 1'b1;
           link_bypass[slot]            <= wait_bypass;
-          link_resume[slot]            <= wait_resume;
+          link_resume[slot]            <= resume_read;
           link_fresh_subscriber[slot]  <= wait_subscriber;
           link_context[slot].node      <= wait_node;
           link_context[slot].only_copy <= wait_only_copy & ~appended(wait_node);
@@ -1221,19 +1222,45 @@ module numbat_visit
   assign eligible_value      = ~closing_tokens[TOKEN_W-1] & (closing_tokens != '0);
 
   // Suspended visits released to the search. The table keeps the deficit,
-  // and the next pick takes the mark so that no quantum is added again.
+  // and the subscriber's next table stage takes the mark so that no quantum
+  // is added again. The mark is set and read through registers of its own,
+  // which keeps the 512-bit decode and select off the pick and write-back
+  // subscriber registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_subscriber     <= '0;
+      resume_set            <= 1'b0;
+      resume_set_subscriber <= '0;
+    end else begin
+      if (pick_issue) begin
+        resume_subscriber <= pick_held_subscriber;
+      end
+      resume_set <= closing_valid & ~closing_requeue & closing_resume;
+      if (closing_valid) begin
+        resume_set_subscriber <= closing_context.subscriber;
+      end
+    end
+  end
+
+  assign resume_read = resume_pending[resume_subscriber] & ~wait_bypass;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resume_pending <= '0;
     end else begin
-      if (pick_issue) begin
-        resume_pending[pick_held_subscriber] <= 1'b0;
+      if (wait_valid) begin
+        resume_pending[resume_subscriber] <= 1'b0;
       end
-      if (closing_valid & ~closing_requeue & closing_resume) begin
-        resume_pending[closing_context.subscriber] <= 1'b1;
+      if (resume_set) begin
+        resume_pending[resume_set_subscriber] <= 1'b1;
       end
     end
   end
+
+  // A released subscriber reaches the table stage two cycles after its
+  // write-back at the earliest, when its mark is already set.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(wait_valid & resume_set & (resume_set_subscriber == resume_subscriber)));
 
   // Quantum and deficit port 0
   always_comb begin
