@@ -4476,6 +4476,325 @@ module numbat_tm_tb;
   endtask
 
   // ==========================================================================
+  // Test: visit after a multicast copy handed over by the idle bypass
+  // ==========================================================================
+
+  // Copy 6 of an eight-member group goes to subscriber S, which holds 150
+  // tokens and a deficit of 0 at a rate of 0, and unicast copies of 50 and
+  // 60 bytes to S join its queue before copy 6 is decided. One visit of S
+  // adds its quantum of 1,000, takes the 100- and 50-byte copies and ends on
+  // its tokens, so S keeps a deficit of 850 with 0 tokens and the 60-byte
+  // copy stays queued. Every copy of the group must leave within 11 + k.
+  task automatic test_visit_resume();
+    localparam int GROUP        = 7;
+    localparam int FIRST_ENTRY  = 40;
+    localparam int FIRST_MEMBER = 120;
+    localparam int RESUMED      = 6;
+    localparam int QUANTUM      = 1000;
+    localparam int LENGTH       = 100;
+    int members[8];
+    int settled[$];
+    int lengths[2] = '{50, 60};
+    int handles[2];
+    int group_handle;
+    int s;
+    int late;
+    int deficit;
+    int tokens;
+    longint index;
+    longint accepted[3];
+    longint latency[8];
+    longint joined[2];
+    longint decided;
+    bit [31:0] value;
+    string late_copies;
+
+    // group 7 over entries 40 to 47, subscriber S as member 6
+    for (int k = 0; k < 8; k++) begin
+      members[k] = FIRST_MEMBER + k;
+      set_fanout(FIRST_ENTRY + k, members[k], 11 * k + 1);
+      if (k != RESUMED) begin
+        set_subscriber(members[k], QUANTUM, ALL_ONES_RATE);
+        model.tokens_ample[members[k]] = 1;
+      end
+    end
+    set_group(GROUP, FIRST_ENTRY, 8);
+    s = members[RESUMED];
+    set_subscriber(s, MAX_LENGTH, ALL_ONES_RATE);
+    flush_ingress();
+    step(4000);
+
+    // 150 tokens and no deficit for S
+    write_config(TABLE_RATE, s, 0);
+    flush_ingress();
+    step(1200);
+    read_table(TABLE_RATE, s, value);
+    expect_true(token_field(value) == TOKEN_CEILING,
+                $sformatf("subscriber %0d holds %0d tokens at rate 0, 32,767 expected", s, token_field(value)));
+    index = send(unicast_word(s, handle(), MAX_LENGTH, 0, 1));
+    wait_taken(index);
+    step(200);
+    void'(send(unicast_word(s, handle(), 16234, 0, 2)));
+    drain();
+    read_table(TABLE_RATE, s, value);
+    tokens = token_field(value);
+    read_table(TABLE_QUANTUM, s, value);
+    deficit = int'(value[15:0]);
+    $display("subscriber %0d after copies of 16,383 and 16,234 bytes: %0d tokens, deficit %0d", s, tokens, deficit);
+    expect_true(tokens == 150 && deficit == 0,
+                $sformatf("subscriber %0d holds %0d tokens and a deficit of %0d, 150 and 0 expected", s, tokens, deficit));
+    write_config(TABLE_QUANTUM, s, QUANTUM);
+    drain();
+
+    // group descriptor with two unicast copies to S right behind it
+    group_handle = handle();
+    index = send(multicast_word(GROUP, group_handle, LENGTH, 0));
+    foreach (lengths[i]) begin
+      handles[i] = handle();
+      void'(send(unicast_word(s, handles[i], lengths[i], 0, 3 + i)));
+    end
+    foreach (accepted[i]) begin
+      wait_taken(index + i);
+      accepted[i] = last_taken_cycle;
+    end
+    step(400);
+    read_table(TABLE_QUANTUM, s, value);
+    deficit = int'(value[15:0]);
+    read_table(TABLE_RATE, s, value);
+    tokens = token_field(value);
+    read_table(TABLE_ACTIVE, s, value);
+
+    // latency of every copy of the group
+    late = 0;
+    late_copies = "";
+    foreach (members[k]) begin
+      latency[k] = model.copy_egress(group_handle, members[k]);
+      if (latency[k] >= 0)
+        latency[k] -= accepted[0];
+      $display("copy %0d to subscriber %0d left at edge %0d, bound %0d", k, members[k], latency[k], LATENCY_TARGET + k);
+      if (latency[k] < 0 || latency[k] > LATENCY_TARGET + k) begin
+        late++;
+        late_copies = {late_copies, $sformatf(" copy %0d at edge %0d against %0d,", k, latency[k], LATENCY_TARGET + k)};
+      end
+    end
+
+    // Copies are formed in order, one a cycle, and none of the holds on
+    // copy forming applies here. Copy 7 addressed the tail table no later
+    // than eight edges before it left, so each unicast copy addresses it in
+    // one of the two edges after that, or a cycle after its acceptance if
+    // later, and joins the queue two edges after its address.
+    decided = latency[RESUMED] - 1;
+    foreach (joined[i]) begin
+      joined[i] = latency[7] - 8 + 3 + i;
+      if (accepted[i + 1] - accepted[0] + 3 > joined[i])
+        joined[i] = accepted[i + 1] - accepted[0] + 3;
+      $display("%0d-byte copy to subscriber %0d accepted at edge %0d, joined its queue by edge %0d",
+               lengths[i], s, accepted[i + 1] - accepted[0], joined[i]);
+    end
+    $display("copy 6 decided at edge %0d", decided);
+    $display("subscriber %0d after the group: deficit %0d, tokens %0d, active %0d, eligible %0d, 60-byte copy %s",
+             s, deficit, tokens, value[0], value[1], model.copy_egress(handles[1], s) < 0 ? "queued" : "sent");
+
+    expect_true(latency[7] >= 0 && latency[RESUMED] >= 0 && joined[1] < decided,
+                $sformatf("the unicast copies joined by edges %0d and %0d, copy 6 decided at edge %0d",
+                          joined[0], joined[1], decided));
+    expect_true(deficit == QUANTUM - LENGTH - lengths[0] && tokens == 0 && value[0] == 1 &&
+                model.copy_egress(handles[0], s) >= 0 && model.copy_egress(handles[1], s) < 0,
+                $sformatf("subscriber %0d has a deficit of %0d and %0d tokens with the 60-byte copy %s, 850 and 0 with it queued expected",
+                          s, deficit, tokens, model.copy_egress(handles[1], s) < 0 ? "queued" : "sent"));
+    expect_true(late == 0, $sformatf("%0d copies of group %0d late:%s", late, GROUP, late_copies));
+
+    write_config(TABLE_RATE, s, ALL_ONES_RATE);
+    foreach (members[k])
+      settled.push_back(members[k]);
+    check_settled_tables(settled);
+  endtask
+
+  // ==========================================================================
+  // Test: small group soon after a large one
+  // ==========================================================================
+
+  // Every subscriber has the largest quantum and saturated tokens. A
+  // 512-member group is sent to the idle scheduler, and once all its copies
+  // have left and a gap of 200 to 340 cycles has passed, a 32-member group
+  // over the same entries. For each gap, a delay of 0 to 992 cycles ahead
+  // of each pair moves the pairs over every phase of the refill sweep. Each
+  // copy k of both groups must leave within 11 + k of its descriptor's
+  // acceptance.
+  task automatic test_burst_after_group();
+    localparam int GAP_FIRST  = 200;
+    localparam int GAP_LAST   = 340;
+    localparam int GAP_STEP   = 20;
+    localparam int DELAY_STEP = 32;
+    int groups[2] = '{1, 3};
+    int counts[2] = '{NUM_SUBSCRIBERS, 32};
+    int h;
+    int cases;
+    int late;
+    int late_cases;
+    int late_in_case;
+    int late_in_group;
+    longint index;
+    longint accepted;
+    longint latency;
+    longint last_edge[2];
+    longint gap;
+    longint last_out;
+    bit [31:0] value;
+    string first_late;
+    string first_in_group;
+
+    cycle_budget = cycle + 1000000;
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++) begin
+      set_subscriber(s, QUANTUM_MAX, ALL_ONES_RATE);
+      set_fanout(s, s, (s * 29) % 16384);
+      model.tokens_ample[s] = 1;
+    end
+    set_group(groups[0], 0, counts[0]);
+    set_group(groups[1], 0, counts[1]);
+    flush_ingress();
+    step(3 * SWEEP_CYCLES);
+    for (int s = 0; s < NUM_SUBSCRIBERS; s++) begin
+      read_table(TABLE_RATE, s, value);
+      expect_true(token_field(value) == TOKEN_CEILING,
+                  $sformatf("subscriber %0d holds %0d tokens, never saturated", s, token_field(value)));
+    end
+
+    // every delay and gap
+    cases = 0;
+    late = 0;
+    late_cases = 0;
+    first_late = "";
+    last_out = cycle;
+    for (int idle_gap = GAP_FIRST; idle_gap <= GAP_LAST; idle_gap += GAP_STEP)
+      for (int delay = 0; delay < SWEEP_CYCLES; delay += DELAY_STEP) begin
+        late_in_case = 0;
+        step(delay);
+        foreach (groups[g]) begin
+          if (g == 1)
+            step(idle_gap);
+          h = handle();
+          index = send(multicast_word(groups[g], h, 64, 0));
+          wait_taken(index);
+          accepted = last_taken_cycle;
+          if (g == 1)
+            gap = accepted - last_out;
+          drain_quick();
+          last_edge[g] = 0;
+          late_in_group = 0;
+          first_in_group = "";
+          for (int k = 0; k < counts[g]; k++) begin
+            latency = model.copy_latency(h, k);
+            if (latency > last_edge[g])
+              last_edge[g] = latency;
+            if (latency < 0 || latency > LATENCY_TARGET + k) begin
+              if (late_in_group == 0)
+                first_in_group = $sformatf("copy %0d of group %0d at edge %0d against %0d",
+                                           k, groups[g], latency, LATENCY_TARGET + k);
+              late_in_group++;
+            end
+          end
+          if (late_in_group != 0) begin
+            $display("delay %0d, gap %0d: late copies of group %0d: %0d, the first %s", delay, idle_gap,
+                     groups[g], late_in_group, first_in_group);
+            if (first_late == "")
+              first_late = $sformatf("delay %0d, gap %0d: %s", delay, idle_gap, first_in_group);
+          end
+          late_in_case += late_in_group;
+          last_out = accepted + last_edge[g];
+        end
+        cases++;
+        late += late_in_case;
+        if (late_in_case != 0)
+          late_cases++;
+        $display("case %0d, delay %0d, gap %0d: group 1 last copy at edge %0d, group 3 accepted %0d cycles after it and last copy at edge %0d, %0d late",
+                 cases, delay, idle_gap, last_edge[0], gap, last_edge[1], late_in_case);
+      end
+    $display("%0d cases, %0d late copies in %0d cases", cases, late, late_cases);
+    expect_true(late == 0, $sformatf("%0d late copies in %0d of %0d cases, first %s", late, late_cases, cases, first_late));
+    drain();
+    model.final_accounting();
+  endtask
+
+  // ==========================================================================
+  // Test: dequeue rate of one backlogged subscriber
+  // ==========================================================================
+
+  // One subscriber with a quantum of one 64-byte copy and the largest rate
+  // is kept backlogged with nine copies outstanding, and its copy words are
+  // counted over 12,000 cycles after 3,000 cycles of warm-up. At one copy
+  // every two cycles it spends 32,768 bytes in a 1,024-cycle sweep, one more
+  // than its saturated tokens hold, so the count depends on where the run
+  // starts in the sweep. Subscriber 0, refilled first in each sweep, marks
+  // the sweep start: its rate of 16 gains it about 20 bytes a sweep, and its
+  // tokens are read until they rise. Eight starts follow that mark at steps
+  // of 128 cycles. The rates are printed only.
+  task automatic test_drr_single_rate();
+    localparam int MEASURED    = 300;
+    localparam int MARKER      = 0;
+    localparam int MARKER_RATE = 16;
+    localparam int PHASES      = 8;
+    localparam int WARMUP      = 3000;
+    localparam int WINDOW      = 12000;
+    localparam int QUEUED      = 9;
+    longint mark;
+    longint start;
+    longint reference;
+    longint count;
+    int queued;
+    int previous;
+    real rate;
+    real total;
+    bit [31:0] value;
+
+    set_subscriber(MEASURED, 64, ALL_ONES_RATE);
+    write_config(TABLE_RATE, MARKER, MARKER_RATE);
+    flush_ingress();
+    step(3 * SWEEP_CYCLES);
+
+    total = 0.0;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      drain();
+
+      // sweep start from the marker's refill
+      read_table(TABLE_RATE, MARKER, value);
+      previous = token_field(value);
+      start = cycle;
+      while (token_field(value) == previous) begin
+        expect_true(cycle - start < 4 * SWEEP_CYCLES, "marker subscriber never refilled");
+        read_table(TABLE_RATE, MARKER, value);
+      end
+      reference = cycle;
+      step(16 + phase * SWEEP_CYCLES / PHASES);
+
+      // backlog, warm-up and window
+      start = cycle;
+      mark = 0;
+      while (cycle < start + WARMUP + WINDOW) begin
+        queued = model.pending[MEASURED].size();
+        foreach (ingress[j])
+          if (int'(ingress[j][58:50]) == MEASURED)
+            queued++;
+        if (queued < QUEUED)
+          void'(send(unicast_word(MEASURED, handle(), 64, 0, phase)));
+        if (cycle == start + WARMUP)
+          mark = model.sent_copies[MEASURED];
+        step(1);
+      end
+      count = model.sent_copies[MEASURED] - mark;
+      rate = 1000.0 * real'(count) / real'(WINDOW);
+      total += rate;
+      $display("phase %0d, start %0d cycles after the marker refill: %0d dequeues in %0d cycles, %0.1f per 1,000 cycles",
+               phase, start - reference, count, WINDOW, rate);
+      $display("FIGURE drr_single_phase%0d_dequeues_per_kcycle %0.1f", phase, rate);
+      expect_true(count > 0, "the backlogged subscriber sent nothing in the window");
+    end
+    $display("mean over %0d phases: %0.1f dequeues per 1,000 cycles", PHASES, total / PHASES);
+    drain();
+    model.final_accounting();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4536,6 +4855,9 @@ module numbat_tm_tb;
       "ingress_node_wait":test_ingress_node_wait();
       "readback_in_visit":test_readback_in_visit();
       "refill_under_load":test_refill_under_load();
+      "visit_resume":     test_visit_resume();
+      "burst_after_group":test_burst_after_group();
+      "drr_single_rate":  test_drr_single_rate();
       default:            finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
