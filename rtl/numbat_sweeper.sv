@@ -28,6 +28,7 @@ module numbat_sweeper
 
   // Hand-over of refills for subscribers held by the visit
   output logic                   sweep_late,
+  output logic                   sweep_claim,
   output logic [SUB_W-1:0]       owner_subscriber,
   input  logic                   owner_holds,
   input  logic                   owner_wait,
@@ -64,7 +65,7 @@ module numbat_sweeper
   input  logic [31:0]            shaper_port1_q
 );
 
-  localparam int DELTA_W = 10;
+  localparam int DELTA_W = 11;
 
   // ---------------------------------------------------------------------------
   // Timebase crossing
@@ -170,12 +171,14 @@ module numbat_sweeper
                        & ~(visit_write & (visit_write_subscriber == sweep_index));
 
   assign sweep_start = read_issue & (sweep_index == '0);
+  assign sweep_claim = sweep_late & read_possible;
 
-  // A sweep is late once the reads it has left, up to and including the
-  // next sweep's first, would take it past 3,072 cycles at one read per two
-  // cycles. The visit then takes no bursts, so the next sweep still starts
-  // inside the 1,024 ticks (3,236 cycles) that a credit step may span.
-  logic [11:0] sweep_cycles;
+  // A credit step may span 2,047 ticks (6,467 cycles). A sweep is late once
+  // the reads it has left, up to and including the next sweep's first, would
+  // take it past 6,144 cycles at one read per two cycles. The visit then
+  // takes no bursts, and the sweep's reads and token writes go ahead of the
+  // visit's picks and of table accesses, so it keeps that pace.
+  logic [12:0] sweep_cycles;
   logic [10:0] reads_left_cycles;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,7 +197,7 @@ module numbat_sweeper
     if (!rst_n) begin
       sweep_late <= 1'b0;
     end else begin
-      sweep_late <= ({1'b0, sweep_cycles} + {2'b00, reads_left_cycles}) >= 13'd3072;
+      sweep_late <= ({1'b0, sweep_cycles} + {3'b000, reads_left_cycles}) >= 14'd6144;
     end
   end
 
@@ -304,7 +307,7 @@ module numbat_sweeper
   logic               product_valid;
   logic [SUB_W-1:0]   product_subscriber;
   logic [TOKEN_W-1:0] product_tokens;
-  logic [RATE_W+4:0]  product_high;
+  logic [RATE_W+DELTA_W-6:0] product_high;
   logic [RATE_W+4:0]  product_low;
   logic [7:0]         product_fraction;
   logic [DELTA_W-1:0] sweep_delta;
@@ -440,8 +443,10 @@ module numbat_sweeper
   // Clash with a possible read, from early signals
   assign access_clash = (visit_read_possible & (visit_read_subscriber == access_index[SUB_W-1:0]))
                       | (read_possible & (sweep_index == access_index[SUB_W-1:0]));
-  // Goes ahead of the token write, which keeps the credit decision off this path
-  assign access_start  = access_hit & ~visit_write & ~walk_active & ~access_clash;
+  // Goes ahead of the token write, which keeps the credit decision off this
+  // path, except while the sweep is late
+  assign access_start  = access_hit & ~visit_write & ~walk_active & ~access_clash
+                       & ~(sweep_late & credit_valid);
   assign access_accept = access_start;
 
   assign rate_write      = access_start & access_write;

@@ -417,6 +417,7 @@ module numbat_tm
   logic [HANDLE_W-1:0]     bypass_handle;
   logic                    append_candidate;
   logic                    sweep_late;
+  logic                    sweep_claim;
 
   logic                    prefetch_request;
   logic [SUB_W-1:0]        prefetch_subscriber;
@@ -813,6 +814,7 @@ module numbat_tm
     .sweeper_owned           (owner_holds),
     .sweeper_wait            (owner_wait),
     .sweep_late              (sweep_late),
+    .sweep_claim             (sweep_claim),
     .credit_free             (credit_free),
     .credit_push             (credit_push),
     .credit_amount           (credit_amount),
@@ -866,6 +868,7 @@ module numbat_tm
     .owner_holds            (owner_holds),
     .owner_wait             (owner_wait),
     .sweep_late             (sweep_late),
+    .sweep_claim            (sweep_claim),
     .credit_free            (credit_free),
     .credit_push            (credit_push),
     .credit_amount          (credit_amount),

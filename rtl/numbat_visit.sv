@@ -93,6 +93,7 @@ module numbat_visit
   output logic                   sweeper_owned,
   output logic                   sweeper_wait,
   input  logic                   sweep_late,
+  input  logic                   sweep_claim,
   output logic                   credit_free,
   input  logic                   credit_push,
   input  logic [TOKEN_W-1:0]     credit_amount,
@@ -660,7 +661,8 @@ module numbat_visit
 
   assign prefetch_request    = pick_held & ~pick_bypass & pick_good & pick_stage_free;
   assign prefetch_subscriber = pick_held_subscriber;
-  assign pick_issue          = pick_held & pick_good & pick_stage_free & (pick_bypass | prefetch_port_free);
+  assign pick_issue          = pick_held & pick_good & pick_stage_free & (pick_bypass | prefetch_port_free)
+                             & ~sweep_claim;
   assign pick_reject         = pick_held & ~pick_good;
   assign pick_leave          = pick_issue | pick_reject;
   assign pick_take           = pick_valid & ~bypass_valid & (~pick_held | pick_leave);
