@@ -135,7 +135,8 @@ pick stage takes a subscriber from the search, or from the enqueue through the
 idle bypass. The table stage reads the subscriber's DRR word (quantum,
 deficit) and shaper word (rate, tokens) on port 1, and its head word on
 whichever head-table port is free. The quantum is added to the deficit here,
-saturating at the quantum plus 16,383. The first-word stage holds up to two
+saturating at the quantum plus 16,383, unless the visit resumes a suspended
+one (below). The first-word stage holds up to two
 subscribers. It reads the oldest one's head node on port 1 of its bank, in a
 cycle in which the running visit does not read that bank, and only while
 fewer than two subscribers are ready or in flight, or two are and a decision
@@ -186,10 +187,14 @@ the enqueue handed over, that copy has the packet handle of the copy decided
 in the last cycle, and no running copy can be taken (none is registered, or
 the running subscriber was promoted at the last decision with a copy that
 did not fit). A visit whose handed-over copy is followed in the visit stages
-by another copy of the same packet ends with that copy, even when later
-copies have joined its queue, so a burst reads no link word. A burst lasts as
-long as copies of the packet arrive, and none is taken while a sweep has run
-for 2,048 cycles or more (section 8). A change of subscriber costs no dequeue slot
+by another copy of the same packet is suspended after that copy when it
+would go on, so a burst reads no link word and the members behind keep
+their slots. A suspended visit keeps its deficit and tokens and resumes at
+the subscriber's next visit, which adds no quantum. A requeued context
+carries its deficit. A written-back one sets the subscriber's bit in a
+512-bit resume register, which the next pick clears and passes to the table
+stage. A burst lasts as long as copies of the packet arrive, and none is
+taken while a sweep is late (section 8). A change of subscriber costs no dequeue slot
 (DR-17). A visit that dequeues nothing costs one cycle. A quantum of 0 adds
 nothing, so a subscriber with a quantum of 0 dequeues only while the deficit
 kept from earlier visits covers its copies.
@@ -284,10 +289,12 @@ whose quantum is below the copy length keep the burst going for the members
 behind them (DR-45). The second copy to a member named twice joins a queue
 that is not empty, and a copy above its member's quantum waits for later
 visits, so the bound does not apply to those two copies. Each copy's pick
-reads the shaper table, so a burst holds off the sweeper's reads for its
-length. When the visit has used that port for more than 1,024 cycles of one
-sweep, the sweep passes 2,048 cycles, no burst is taken until it ends, and
-copies after the first leave one every two cycles.
+reads the shaper table and its write-back writes it, so a burst holds off
+the sweeper for its length. A sweep is late only after bursts have held it
+for about 5,118 of its cycles (section 8), which takes multicast bursts at
+one copy per cycle for most of 6,000 cycles. No burst is then taken until
+the next sweep starts, so the copies of a group decided then leave at most
+one every two cycles and miss the bound.
 
 4. Throughput
 =============
@@ -847,12 +854,18 @@ Credit per sweep at 20 Gb/s  32,410 bytes
 The sweeper visits the subscribers in order, reading at most one every two
 cycles on port 1 of the shaper table. Its reads yield to the visit's, so a
 sweep takes 1,024 cycles when the visit does not use the port and longer when
-it does. Bursts of decisions (section 3.3) take the port in every cycle of a
-group's copies, so while a sweep has run for 2,048 cycles or more the visit
-takes no bursts. The refill of a subscriber that the visit holds leaves the
-sweeper within two cycles, however long the visit that it waits behind
-(section 6), so the visit's stages cannot stretch a sweep towards the 1,024
-ticks (3,236 cycles) that a credit step may span. Four backlogged subscribers
+it does. Bursts of decisions (section 3.3) take both ports in every cycle of
+a group's copies. A credit step may span 2,047 ticks (6,467 cycles). A sweep
+is late while the cycles since its start plus two for each read it has left,
+up to and including the next sweep's first, reach 6,144. The visit then
+takes no bursts, a pick waits in every cycle in which the sweeper can read,
+and table accesses to the shaper table wait while a refill is ready to be
+written, so the sweep keeps one read every two cycles and starts the next
+sweep by cycle 6,144 plus its pipeline. A sweep that nothing holds reads
+1,026 on that count, so it turns late only after bursts have held it for
+about 5,118 cycles. The refill of a subscriber that the visit holds leaves
+the sweeper within two cycles, however long the visit that it waits behind
+(section 6). Four backlogged subscribers
 at the largest quantum with a class limit of 250 copies give sweeps of at
 most 1,033 cycles (327 ticks) in ``test=shaping``, and every sweep credits
 (DR-48). At the start of sweep k the synchronized timebase value ``T_k`` is
@@ -871,9 +884,9 @@ tokens above 0.
 
 A sweep credits nothing unless the samples at its start and at the previous
 sweep's start both show the timebase running, no cycle between them saw the
-running flag clear, and the step ``T_k - T_(k-1)`` is below 1,024 ticks. A
-sweep of 1,024 cycles is 324 ticks, so a longer step can only come from a
-reset or a fault. Any sweep start that gives no credit takes its sample as the
+running flag clear, and the step ``T_k - T_(k-1)`` is below 2,048 ticks.
+Sweeps end by cycle 6,144 plus their pipeline, about 1,950 ticks, so a longer step
+can only come from a reset or a fault. Any sweep start that gives no credit takes its sample as the
 new starting value.
 
 A sweep credits about 324 ticks of rate at once. Up to about 20.2 Gb/s
@@ -1508,9 +1521,17 @@ the review findings that each checks.
        six copies each, quanta of 65 to 1,518 with 60- to 90-byte copies,
        each at 500 dequeues per 1,000 cycles or more) and
        ``test=drr_pairs_swept`` (five more pairs with 60- to 128-byte
-       copies, the same bound). The sign-off bench
-       takes twelve runs, so these run apart.
-     - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70
+       copies, the same bound), ``test=visit_resume`` (an 8-member group
+       whose member 6 gets two unicast copies before its group copy is
+       decided, with its deficit and tokens read back against one visit,
+       and every copy within 11 + k), ``test=burst_after_group`` (a
+       512-member group, then after 200 to 340 idle cycles a 32-member
+       group, at 32 delays spread over the sweep, 256 cases with every copy
+       of both groups within 11 + k) and ``test=drr_single_rate`` (one
+       backlogged subscriber with a quantum of one 64-byte copy over
+       12,000 cycles at eight starts in the sweep, printed only). The
+       sign-off bench takes twelve runs, so these run apart.
+     - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70, DR-84, DR-85
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --
@@ -1589,7 +1610,10 @@ new cells cost it. Unchanged cells are locked while the new and resized cells
 are legalized. The first round routes every signal net again from its
 global route, and each later round routes only the nets on new, resized or
 moved cells, the nets still over a limit, and each net that the last round
-routed at over twice its estimate.
+routed at over twice its estimate. A rerouted net whose global route spans
+more than twice its pins' box plus four gcells is given one guide over that
+box, a gcell wider, on met1 to met4, and the detailed router routes it
+there.
 Each round is extracted as sign-off extracts, and up to three rounds are
 run. The netlist is compared with the base revision's synthesis, which is
 the unchanged RTL, and the layout with the base database for the frozen
