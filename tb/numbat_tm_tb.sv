@@ -84,6 +84,7 @@ module numbat_tm_tb;
 
   // Egress ready
   int           out_ready_percent;
+  int           out_ready_period;
   bit           out_stall;
 
   // Reset tracking
@@ -214,6 +215,8 @@ module numbat_tm_tb;
     end
     if (out_stall)
       out_ready = 0;
+    else if (out_ready_period > 0)
+      out_ready = cycle % out_ready_period == 0;
     else
       out_ready = port_random.range(0, 99) < out_ready_percent;
     -> tick;
@@ -4795,6 +4798,415 @@ module numbat_tm_tb;
   endtask
 
   // ==========================================================================
+  // Test: deficit of a member whose visit was suspended
+  // ==========================================================================
+
+  // Waits until every subscriber but m has sent its copies and m holds
+  // exactly the given number, then lets state settle.
+  task automatic wait_member_alone(int m, int left);
+    longint start;
+    bit done;
+    start = cycle;
+    flush_ingress();
+    done = 0;
+    while (!done) begin
+      step(1);
+      done = model.sure_drops.size() == 0 && model.expected.size() == 0 && model.pending[m].size() == left;
+      for (int s = 0; s < NUM_SUBSCRIBERS; s++)
+        if (s != m && model.pending[s].size() != 0)
+          done = 0;
+      if (cycle - start > 20000)
+        finish_fail($sformatf("subscriber %0d never held %0d copies alone: %s", m, left, model.pending_summary()));
+    end
+    step(200);
+  endtask
+
+  // Member m is left with exactly the tokens given, a deficit of 0, a rate
+  // of 0 and the quantum given. Saturated tokens are spent by two copies
+  // in one visit at the largest quantum, so the queue empties with the
+  // deficit cleared.
+  task automatic prepare_member(int m, int tokens, int quantum_bytes);
+    bit [31:0] value;
+    longint start;
+
+    write_config(TABLE_RATE, m, ALL_ONES_RATE);
+    wait_member_alone(m, 0);
+    start = cycle;
+    read_table(TABLE_RATE, m, value);
+    while (token_field(value) != TOKEN_CEILING) begin
+      expect_true(cycle - start < 8 * SWEEP_CYCLES, $sformatf("subscriber %0d tokens never saturated", m));
+      step(64);
+      read_table(TABLE_RATE, m, value);
+    end
+
+    write_config(TABLE_QUANTUM, m, QUANTUM_MAX);
+    write_config(TABLE_RATE, m, 0);
+    void'(send(unicast_word(m, handle(), MAX_LENGTH, 0, 1)));
+    void'(send(unicast_word(m, handle(), TOKEN_CEILING - MAX_LENGTH - tokens, 0, 2)));
+    wait_member_alone(m, 0);
+    read_table(TABLE_RATE, m, value);
+    expect_true(token_field(value) == tokens,
+                $sformatf("subscriber %0d holds %0d tokens, not %0d", m, token_field(value), tokens));
+    read_table(TABLE_QUANTUM, m, value);
+    expect_true(value[15:0] == 0, $sformatf("subscriber %0d deficit %0d after its queue emptied", m, value[15:0]));
+
+    write_config(TABLE_QUANTUM, m, quantum_bytes);
+    flush_ingress();
+  endtask
+
+  // Group 0 has eight members, subscribers 80 to 87, with a quantum of
+  // 1,000 bytes. In kinds 0 to 3 one member m, with known tokens and a rate
+  // of 0, gets the group's copy and then unicast copies accepted 0 to 10
+  // cycles after the group. In kinds 4 and 5 group 3 has sixteen members,
+  // subscribers 90 to 105, of which m is named three times, two entries
+  // apart. Either way m stops on its tokens or on a copy that does not fit,
+  // with one copy left, and its deficit and tokens are read back against
+  // every outcome that the visit rules allow: one visit that runs on
+  // through the later copies, or, in kinds 0, 1 and 3, a queue that emptied
+  // after the group's copy and a fresh visit.
+  task automatic test_suspended_deficit();
+    localparam int LAST_DELAY = 10;
+    localparam int LEFT       = 1;
+    int m;
+    int h;
+    int first_length;
+    int quantum_bytes;
+    int tokens;
+    int tokens_after;
+    int appended[$];
+    int allowed[$];
+    int deficit;
+    int cases;
+    int bad;
+    longint index;
+    bit found;
+    bit [31:0] value;
+    string outcomes;
+    string text;
+
+    cycle_budget = cycle + 4000000;
+    for (int e = 80; e < 88; e++) begin
+      set_fanout(e, e, e);
+      set_subscriber(e, 1000, ALL_ONES_RATE);
+      model.tokens_ample[e] = 1;
+    end
+    set_group(0, 80, 8);
+    flush_ingress();
+    step(3000);
+    for (int s = 90; s < 106; s++) begin
+      set_subscriber(s, 1000, ALL_ONES_RATE);
+      model.tokens_ample[s] = 1;
+    end
+    flush_ingress();
+    step(3000);
+
+    cases = 0;
+    bad = 0;
+    for (int kind = 0; kind < 6; kind++)
+      for (int member = 0; member < (kind < 4 ? 8 : 12); member++)
+        for (int delay = 0; delay <= (kind < 4 ? LAST_DELAY : 0); delay++) begin
+          m = kind < 4 ? 80 + member : 90 + member;
+
+          // group 3 names m at entries member, member + 2 and member + 4
+          if (kind >= 4) begin
+            for (int p = 0; p < 16; p++)
+              set_fanout(200 + p, (p == member + 2 || p == member + 4) ? m : 90 + p, p);
+            set_group(3, 200, 16);
+          end
+
+          // lengths, tokens and outcomes
+          model.tokens_ample[m] = 0;
+          appended.delete();
+          allowed.delete();
+          case (kind)
+            0: begin
+              quantum_bytes = 1000; first_length = 100; tokens = 550; appended = '{500, 500};
+              tokens_after = -50; allowed = '{400, 500};
+            end
+            1: begin
+              quantum_bytes = 1000; first_length = 100; tokens = 1000; appended = '{950, 64};
+              tokens_after = -50; allowed = '{950, 50};
+            end
+            2: begin
+              quantum_bytes = 100; first_length = 100; tokens = 165; appended = '{64, 64, 64};
+              tokens_after = -63; allowed = '{72};
+            end
+            3: begin
+              quantum_bytes = 1000; first_length = 100; tokens = 501; appended = '{200, 200, 200, 200};
+              tokens_after = -199; allowed = '{300, 400};
+            end
+            4: begin
+              quantum_bytes = 1000; first_length = 100; tokens = 150;
+              tokens_after = -50; allowed = '{800};
+            end
+            default: begin
+              quantum_bytes = 1000; first_length = 600; tokens = 1200;
+              tokens_after = 0; allowed = '{800};
+            end
+          endcase
+          prepare_member(m, tokens, quantum_bytes);
+
+          // group copy, then the unicast copies
+          h = handle();
+          index = send(multicast_word(kind < 4 ? 0 : 3, h, first_length, 0));
+          wait_taken(index);
+          step(delay);
+          foreach (appended[i])
+            void'(send(unicast_word(m, handle(), appended[i], 0, 10 + i)));
+          wait_member_alone(m, LEFT);
+
+          // readback against the visit rules
+          read_table(TABLE_QUANTUM, m, value);
+          deficit = int'(value[15:0]);
+          found = 0;
+          outcomes = "";
+          foreach (allowed[i]) begin
+            if (allowed[i] == deficit)
+              found = 1;
+            if (i != 0)
+              outcomes = {outcomes, " or "};
+            outcomes = {outcomes, $sformatf("%0d", allowed[i])};
+          end
+          read_table(TABLE_RATE, m, value);
+          text = $sformatf("kind %0d member %0d delay %0d: deficit %0d against %s, tokens %0d against %0d",
+                           kind, member, delay, deficit, outcomes, token_field(value), tokens_after);
+          cases++;
+          if (!found || token_field(value) != tokens_after) begin
+            bad++;
+            $display("ERROR %s", text);
+          end else begin
+            $display("%s", text);
+          end
+
+          write_config(TABLE_RATE, m, ALL_ONES_RATE);
+          wait_member_alone(m, 0);
+          model.tokens_ample[m] = 1;
+        end
+    $display("%0d cases, %0d with a deficit or tokens that the visit rules do not give", cases, bad);
+    expect_true(bad == 0, $sformatf("%0d of %0d cases left a deficit or tokens that the visit rules do not give", bad, cases));
+    drain();
+    model.final_accounting();
+  endtask
+
+  // ==========================================================================
+  // Test: token credit across a late sweep
+  // ==========================================================================
+
+  // Polls subscriber s's tokens until they differ from the value given,
+  // and returns the new value. The change fell after missed_ticks, taken
+  // ahead of the last read that still returned the old value, and before
+  // seen_ticks.
+  task automatic wait_refill(int s, int timeout, inout int tokens, inout longint missed_ticks,
+                             output longint seen_ticks);
+    bit [31:0] value;
+    longint start;
+    longint asked_ticks;
+
+    start = cycle;
+    forever begin
+      asked_ticks = reference_ticks;
+      read_table(TABLE_RATE, s, value);
+      if (token_field(value) != tokens)
+        break;
+      missed_ticks = asked_ticks;
+      expect_true(cycle - start < timeout, $sformatf("subscriber %0d not refilled in %0d cycles", s, timeout));
+    end
+    seen_ticks = reference_ticks;
+    tokens = token_field(value);
+  endtask
+
+  // Subscribers 1 to 511 have a quantum of one 64-byte copy and the largest
+  // rate, and group 1 names them all. Subscriber 0 is idle at a rate of
+  // 256, one byte per reference tick. It is refilled first in each sweep,
+  // so its refills mark the sweep starts, and it must gain every tick
+  // between two of them.
+  //
+  // Each pass starts at a refill. After 400 cycles, when the sweep has
+  // reached about subscriber 200, group 1 is sent to the idle scheduler up to 14 times, each after
+  // the last has left. Its copies leave in a burst, one a cycle, and hold
+  // off the sweeper until the sweep turns late. Bursts then stop, which is
+  // seen as a copy k later than 11 + k, and a pass that never sees it
+  // fails. At that point three more groups follow at once, and the egress
+  // takes a word only every third cycle until the next refill is seen. In
+  // the second pass 100 RATE writes go ahead of the three groups, so that
+  // they meet the late sweep.
+  task automatic test_late_sweep_credit();
+    for (int pass = 0; pass < 2; pass++)
+      late_sweep_pass(pass, pass == 0 ? 0 : 100);
+    drain();
+    model.final_accounting();
+  endtask
+
+  task automatic late_sweep_pass(int pass, int rate_writes);
+    localparam int MARKER       = 0;
+    localparam int GROUP        = 1;
+    localparam int MEMBERS      = NUM_SUBSCRIBERS - 1;
+    localparam int FIRST_INDEX  = 200;
+    localparam int GROUPS       = 14;
+    localparam int GAP          = 4;
+    localparam int BACKLOG      = 3;
+    localparam int PERIOD       = 3;
+    localparam int JITTER_TICKS = 4;
+    localparam int TIMEOUT      = 4 * 6467;   // four of the longest credit steps
+    int tokens;
+    int first_tokens;
+    int late_group;
+    int late_copy;
+    longint missed_ticks;
+    longint seen_ticks;
+    longint first_seen_ticks;
+    longint refill_cycle;
+    longint index;
+    longint accepted;
+    longint base;
+    longint elapsed;
+    longint span;
+    bit [31:0] value;
+
+    cycle_budget = cycle + 400000;
+    if (pass == 0) begin
+      set_subscriber(MARKER, 64, 256);
+      for (int s = 1; s < NUM_SUBSCRIBERS; s++) begin
+        set_subscriber(s, 64, ALL_ONES_RATE);
+        set_fanout(s, s, s);
+        model.tokens_ample[s] = 1;
+      end
+      set_group(GROUP, 1, MEMBERS);
+      flush_ingress();
+      step(4000);
+    end
+
+    // sweep start
+    missed_ticks = reference_ticks;
+    read_table(TABLE_RATE, MARKER, value);
+    tokens = token_field(value);
+    wait_refill(MARKER, TIMEOUT, tokens, missed_ticks, seen_ticks);
+    first_tokens = tokens;
+    first_seen_ticks = seen_ticks;
+    refill_cycle = cycle;
+    step(2 * FIRST_INDEX);
+
+    // groups to the idle scheduler until a burst stops
+    late_group = -1;
+    late_copy = -1;
+    for (int g = 0; g < GROUPS && late_group < 0; g++) begin
+      base = model.copies_out;
+      index = send(multicast_word(GROUP, handle(), 64, 0));
+      wait_taken(index);
+      accepted = last_taken_cycle;
+      while (model.pending_total != 0 && late_group < 0) begin
+        step(1);
+        elapsed = cycle - accepted;
+        if (elapsed >= LATENCY_TARGET && model.copies_out - base < elapsed - LATENCY_TARGET + 1 &&
+            model.copies_out - base < MEMBERS) begin
+          late_group = g;
+          late_copy = int'(model.copies_out - base);
+        end
+      end
+      if (late_group < 0)
+        step(GAP);
+    end
+    $display("pass %0d: sweep start seen at cycle %0d, group %0d of %0d: copy %0d late at cycle %0d",
+             pass, refill_cycle, late_group + 1, GROUPS, late_copy, cycle);
+    expect_true(late_group >= 0, $sformatf("pass %0d: %0d groups left as bursts, so the sweep never turned late",
+                                           pass, GROUPS));
+
+    // writes, backlog and slow egress until the next refill
+    for (int i = 0; i < rate_writes; i++)
+      write_config(TABLE_RATE, 1 + i, ALL_ONES_RATE);
+    for (int g = 0; g < BACKLOG; g++)
+      void'(send(multicast_word(GROUP, handle(), 64, 0)));
+    out_ready_period = PERIOD;
+    wait_refill(MARKER, TIMEOUT, tokens, missed_ticks, seen_ticks);
+    $display("pass %0d: next refill seen at cycle %0d, %0d ticks credited", pass, cycle, tokens - first_tokens);
+    out_ready_period = 0;
+    drain();
+
+    // two more refills
+    missed_ticks = reference_ticks;
+    read_table(TABLE_RATE, MARKER, value);
+    tokens = token_field(value);
+    wait_refill(MARKER, TIMEOUT, tokens, missed_ticks, seen_ticks);
+    wait_refill(MARKER, TIMEOUT, tokens, missed_ticks, seen_ticks);
+    span = missed_ticks - first_seen_ticks;
+    $display("pass %0d: subscriber %0d gained %0d tokens, at least %0d ticks passed between its first and last refill",
+             pass, MARKER, tokens - first_tokens, span);
+
+    // Synchronizer sampling and the refill pipeline can move each sweep
+    // start by up to two ticks against the bench's count.
+    expect_true(tokens - first_tokens >= span - JITTER_TICKS,
+                $sformatf("pass %0d: subscriber %0d at one byte per tick gained %0d tokens in at least %0d ticks",
+                          pass, MARKER, tokens - first_tokens, span));
+  endtask
+
+  // ==========================================================================
+  // Test: small group after bursts
+  // ==========================================================================
+
+  // Subscribers 1 to 511 have a quantum of one 64-byte copy and the largest
+  // rate. Group 1 names them all and group 2 the first eight. From a sweep
+  // start, marked by the refill of subscriber 0, five descriptors to group 1
+  // follow back to back, and their 2,555 copies leave in bursts that hold
+  // off the sweeper. Once every copy has left and 20 idle cycles have
+  // passed, one descriptor to group 2 follows, and each of its copies k
+  // must leave within 11 + k.
+  task automatic test_latency_after_bursts();
+    localparam int MARKER  = 0;
+    localparam int GROUPS  = 5;
+    localparam int IDLE    = 20;
+    int tokens;
+    int h;
+    int late;
+    longint missed_ticks;
+    longint seen_ticks;
+    longint latency;
+    longint index;
+    bit [31:0] value;
+    string late_copies;
+
+    set_subscriber(MARKER, 64, 256);
+    for (int s = 1; s < NUM_SUBSCRIBERS; s++) begin
+      set_subscriber(s, 64, ALL_ONES_RATE);
+      set_fanout(s, s, s);
+      model.tokens_ample[s] = 1;
+    end
+    set_group(1, 1, NUM_SUBSCRIBERS - 1);
+    set_group(2, 1, 8);
+    flush_ingress();
+    step(4000);
+
+    // bursts from a sweep start
+    missed_ticks = reference_ticks;
+    read_table(TABLE_RATE, MARKER, value);
+    tokens = token_field(value);
+    wait_refill(MARKER, 4 * SWEEP_CYCLES, tokens, missed_ticks, seen_ticks);
+    for (int g = 0; g < GROUPS; g++)
+      index = send(multicast_word(1, handle(), 64, 0));
+    wait_taken(index);
+    while (model.pending_total != 0)
+      step(1);
+    step(IDLE);
+
+    // eight-member group to the idle scheduler
+    h = handle();
+    index = send(multicast_word(2, h, 64, 0));
+    drain_live();
+    late = 0;
+    late_copies = "";
+    for (int k = 0; k < 8; k++) begin
+      latency = model.copy_latency(h, 1 + k);
+      $display("copy %0d to subscriber %0d left at edge %0d, bound %0d", k, 1 + k, latency, LATENCY_TARGET + k);
+      if (latency < 0 || latency > LATENCY_TARGET + k) begin
+        late++;
+        late_copies = {late_copies, $sformatf(" copy %0d at edge %0d,", k, latency)};
+      end
+    end
+    expect_true(late == 0, $sformatf("%0d copies of group 2 later than 11 + k:%s", late, late_copies));
+    drain();
+    model.final_accounting();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4803,6 +5215,7 @@ module numbat_tm_tb;
     in_data           = 0;
     out_ready         = 0;
     out_ready_percent = 100;
+    out_ready_period  = 0;
     out_stall         = 0;
     rst_n             = 1;
     ref_rst_n         = 1;
@@ -4858,6 +5271,9 @@ module numbat_tm_tb;
       "visit_resume":     test_visit_resume();
       "burst_after_group":test_burst_after_group();
       "drr_single_rate":  test_drr_single_rate();
+      "suspended_deficit":test_suspended_deficit();
+      "late_sweep_credit":test_late_sweep_credit();
+      "latency_after_bursts":test_latency_after_bursts();
       default:            finish_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
