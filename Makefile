@@ -172,7 +172,8 @@ sram-derate-case: scripts/sram_check_derate.py tests/cases/sram_positive_hold.li
 
 DIRECTED_DIR   = $(BUILD_DIR)/directed_runs
 DIRECTED_RUNS  = tail_readback queue_restart buffer_wrap ingress_node_wait readback_in_visit refill_under_load drr_pairs \
-                 drr_pairs_swept
+                 drr_pairs_swept visit_resume suspended_deficit burst_after_group late_sweep_credit latency_after_bursts \
+                 drr_single_rate
 
 # Directed bench runs beyond the twelve of the sign-off bench
 directed-runs: scripts/directed_runs.sh tb/numbat_tm_tb.sv model/numbat_model_pkg.sv $(VERILOG_FILES)

@@ -278,10 +278,11 @@ case has not been tested and stays open.
        when it is alone, or requeued straight into the first-word stage,
        instead of being written back and found by the search. With a
        quantum of one 64-byte copy, 1, 2, 3, 4 and 64 backlogged subscribers
-       get 499.5, 500, 500, 500 and 500 dequeues per 1,000 cycles (the lone
+       get 499.0, 500, 500, 500 and 500 dequeues per 1,000 cycles (the lone
        subscriber is held by its tokens), and the same with a quantum of
        1,518 bytes. The case of DR-47 still misses and is listed.
-     - ``test=drr`` (figures ``backlog1`` to ``backlog64``, asserted)
+     - ``test=drr`` (figures ``backlog1`` to ``backlog64``, asserted),
+       ``test=drr_single_rate``
    * - DR-29
      - A head write buffer entry cannot drain under copies to idle
        subscribers, and the search keeps offering the refused subscriber.
@@ -1090,3 +1091,119 @@ RTL, and estimated the gate paths on R19 at ss (``csb0`` from +1.63 to
 functional fault. Gate-level simulation, equivalence and the behaviour of
 the macro when its other port-0 pins change while ``csb0`` is 1 were not
 checked.
+
+Review of the suspended visit and the late sweep
+================================================
+
+Two faults found by driving the block at its ports from the interface
+specification were mended in one round, DR-84 and DR-85 below. Each directed
+run was written apart from the RTL and fails on the RTL before the round.
+
+The first version of both mends was reviewed by a reviewer who had no part
+in it and who was given the requirements, the interface specification and
+the change. The reviewer worked cases through the RTL and ran 376 cases of
+suspended visits with exact deficit and token readbacks (no wrong value on
+the change, 71 on the RTL before it), sweeps made late by bursts and then
+slowed by the egress or by RATE writes, latency cases after a late sweep,
+the sign-off bench and twelve further runs. The review found DR-86 to DR-88
+and DR-90, and no fault in the resume mark. Core reset and QUANTUM writes
+with a mark pending were checked by reading only, and four-state
+simulation, synthesis, scan, equivalence, mutants and coverage were not
+run. DR-89 came from the first placement of the change. The final version
+(the priority of a late sweep and the longer credit step) was not reviewed
+again. The review's cases were run on it and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - DR-84
+     - A visit ended with the copy that the idle bypass handed over when a
+       copy of the same packet followed it, even with later copies queued
+       that fit (the mend of DR-45). Member 6 of an 8-member group, at a
+       quantum of 1,000 and 150 tokens, with unicast copies of 50 and 60
+       bytes queued behind its group copy, read back a deficit of 1,850 and
+       0 tokens, against 850 for one visit that takes the copies of 100 and
+       50 bytes.
+     - serious
+     - Fixed. Such a visit is suspended after the handed-over copy and
+       resumes at the subscriber's next visit without a new quantum. A
+       requeued context carries its deficit. A written-back one sets the
+       subscriber's bit of a 512-bit resume register, which the next table
+       stage takes in place of the quantum addition. The members behind
+       still leave one per cycle.
+     - ``test=visit_resume`` (1,850 on the RTL before, 850 now, copies 0 to
+       7 at edges 10 and 12 to 18), ``test=suspended_deficit`` (71 of 376
+       cases one quantum too high on the RTL before, none now)
+   * - DR-85
+     - Copy k of a group sent to an idle scheduler soon after a 512-member
+       group missed 11 + k. Bursts hold both shaper ports, a sweep held by
+       two bursts passed 2,048 cycles, no burst was taken until it ended,
+       and a refused burst did not start again. ``test=burst_after_group``
+       failed in 21 of its 256 cases, for example copy 17 of the 32-member
+       group at edge 44 against 28.
+     - serious
+     - Fixed. A credit step may span 2,047 ticks, and a sweep is late only
+       when its cycles plus two for each read left reach 6,144, that is
+       after bursts have held it for about 5,118 cycles. While it is late,
+       picks and shaper table accesses yield to it, so it keeps one read
+       every two cycles.
+     - ``test=burst_after_group`` (256 cases, every copy within 11 + k)
+   * - DR-86
+     - With the first version of the mend (late at 3,072 cycles less two per
+       read left, no priority), a sweep made late by bursts and then slowed
+       by picks, with the egress taking a word every third cycle, ran 3,335
+       cycles (1,056 ticks) and credited nothing. 100 RATE writes after late
+       did the same (3,271 cycles).
+     - serious
+     - Fixed by the priority and the longer step of DR-85. Six groups no
+       longer make the sweep late. With 14 groups it turns late and, slowed
+       the same way or by the 100 RATE writes, ends at cycle 6,144, and an
+       idle marker at one byte per tick gains a token for every tick.
+     - ``test=late_sweep_credit`` (fails on the first version, where a
+       step of 1,053 ticks was not credited, and passes now)
+   * - DR-87
+     - About 2,400 RATE writes back to back with no other traffic held the
+       sweep's token writes, so a sweep ran 3,422 cycles and credited
+       nothing. The RTL before the round behaved the same.
+     - moderate
+     - Fixed. Table accesses to the shaper table wait while a late sweep
+       has a refill to write.
+     - Structure of the fix, and the RATE writes of
+       ``test=late_sweep_credit`` (not simulated with 2,400 writes)
+   * - DR-88
+     - A group sent to an idle scheduler while a sweep is late gets no
+       burst, so its copies after the first miss 11 + k until that sweep
+       ends.
+     - note
+     - Open. A sweep turns late only after bursts have held it for about
+       5,118 cycles, which takes multicast bursts at one copy per cycle for
+       most of 6,000 cycles, twice the rated dequeue rate. The 64-member
+       groups of the review case no longer make it late, and five
+       511-member groups from a sweep start do not either.
+     - ``test=latency_after_bursts`` (passes on the RTL before and now)
+   * - DR-89
+     - The resume register's 512-bit decode and select loaded the
+       write-back and pick subscriber registers. The first placement of the
+       change read -0.763 ns at ss, against -0.049 ns for R20 at the same
+       stage, from ``u_visit.eligible_subscriber`` into the link banks.
+     - moderate
+     - Fixed. The mark is set one cycle after the write-back from its own
+       copy of the subscriber, and read and cleared at the table stage
+       from a copy loaded at the pick. An assertion checks that a
+       subscriber never reaches the table stage while its mark is being
+       set.
+     - Placement of run R22
+   * - DR-90
+     - A resumed visit whose head copy does not fit the kept deficit ends
+       at once, which costs an empty visit and a pick before the next visit
+       adds the quantum.
+     - note
+     - No fix. Interface section 5.3 ends that visit too, and only
+       throughput is affected.
+     - None

@@ -1527,11 +1527,22 @@ the review findings that each checks.
        and every copy within 11 + k), ``test=burst_after_group`` (a
        512-member group, then after 200 to 340 idle cycles a 32-member
        group, at 32 delays spread over the sweep, 256 cases with every copy
-       of both groups within 11 + k) and ``test=drr_single_rate`` (one
-       backlogged subscriber with a quantum of one 64-byte copy over
-       12,000 cycles at eight starts in the sweep, printed only). The
-       sign-off bench takes twelve runs, so these run apart.
-     - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70, DR-84, DR-85
+       of both groups within 11 + k), ``test=suspended_deficit`` (376
+       multicast cases whose members get unicast copies before their group
+       copy is decided, each member's deficit and tokens read back against
+       the outcomes that interface section 5.3 allows),
+       ``test=late_sweep_credit`` (bursts of 511-member groups that make a
+       sweep late, then an egress taking a word every third cycle, once
+       alone and once with 100 RATE writes sent ahead of the slowed
+       traffic, with an idle subscriber at a rate of 256 that must gain a
+       token for every tick, less four),
+       ``test=latency_after_bursts`` (five 511-member groups from a sweep
+       start, then an 8-member group within 11 + k) and
+       ``test=drr_single_rate`` (one backlogged subscriber with a quantum
+       of one 64-byte copy over 12,000 cycles at eight starts in the sweep,
+       printed only). The sign-off bench takes twelve runs, so these run
+       apart.
+     - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70, DR-84 to DR-88
    * - Scan shift simulation
      - A pattern shifted through each of the eight chains.
      - --
