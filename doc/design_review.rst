@@ -435,11 +435,7 @@ case has not been tested and stays open.
      - Fixed. The cap is removed, so a burst lasts as long as the group's
        copies arrive. Every copy k leaves within 11 + k for 8, 12, 15, 16,
        24, 32, 64 and 100 members, the last at 18, 22, 25, 26, 34, 42, 74
-       and 110. No burst is taken while a sweep has run for 2,048 cycles or
-       more, and each copy's pick reads the shaper table, so groups that
-       hold the port for more than 1,024 cycles of one sweep end the bursts
-       of later copies until the sweep ends (a 400-member group sent right
-       after a 512-member group left its copy 399 at 559 against 410).
+       and 110. No burst is taken while a sweep is late (DR-85, DR-88).
      - ``test=multicast_groups``, multicast latency script (passes)
    * - DR-47
      - Two backlogged, eligible subscribers each kept at six copies, rate

@@ -237,12 +237,18 @@ The block is not signed off. The README's targets table gives each open
 item with its best figure and the run that measured it, and the design
 review gives the open functional cases. At the time of writing they are:
 
-- Setup at ss in the functional mode missed by 0.118 ns on 15 endpoints
-  (run R17, the RTL of commit 22c9fe9 without the 10% derate on the SRAM
-  checks), on one chain from the enqueue's bypass check through the
-  visit's ``drr_port1_address`` registers to the head table's write data.
-  Every other timing, electrical, clock, antenna, DRC, LVS and IR check
-  of the base revision passes.
-- The stepping is not signed off: on the committed chain's database its
-  last extracted run read -3.08 ns of setup at ss and 552 pins over its
-  limits, with hold met at every corner in both modes (run IT5).
+- The layout of the present RTL (commit 492aaa6) is not complete: run R22
+  read -0.564 ns of setup at ss after the clock tree. The last layout
+  signed off as far as the listed items allow is R20, of the RTL before
+  the suspended visit and the late-sweep priority: setup +0.077 ns at ss,
+  hold +0.030 ns at ff, no transition or capacitance miss, DRC 0, LVS
+  clean, and a mean clock insertion of 4.105 ns at ss against the 4.0 ns
+  budget.
+- The stepping is not signed off. On R20 (run IT13) it met setup
+  (+0.026 ns at ss) and hold at every corner in both modes, and left 73
+  pins over its 1.0 ns transition limit: 16 on a clock-gate leaf net of
+  the frozen clock tree (up to 1.49 ns) and the rest on 8 data nets (up
+  to 1.62 ns).
+- After multicast bursts at one copy per cycle for most of 6,000 cycles a
+  refill sweep turns late, and the copies of groups decided before it ends
+  miss 11 + k.

@@ -1585,12 +1585,12 @@ Mutant  Change                                       Reason it cannot change a p
 9       timebase Gray count reset value, bit 8       held only while the running flag, which
                                                      crosses beside it, is 0, and no credit uses
                                                      a sample without the flag
-21, 102 free list ``take_overflow`` factor           differs only with the overflow queue holding
+22, 102 free list ``take_overflow`` factor           differs only with the overflow queue holding
                                                      a node and the ready FIFO empty, a state
                                                      that induction shows unreachable
-24      ingress ``entry_group`` write address, bit 0 affects a placeholder group that is never
+25      ingress ``entry_group`` write address, bit 0 affects a placeholder group that is never
                                                      read while valid
-28      enqueue ``access_queue_read`` without the    the ingress sends no HEAD or TAIL write to
+29      enqueue ``access_queue_read`` without the    the ingress sends no HEAD or TAIL write to
         write term                                   the enqueue, since neither table is writable
 103     enqueue ``emit_allowed`` without the walk    no word is accepted while the memory walk
                                                      runs, since ``in_ready`` stays 0

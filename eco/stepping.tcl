@@ -865,7 +865,11 @@ for {set round 1} {$round <= 3} {incr round} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        global_route -end_incremental -allow_congestion
+        # Each route names its own congestion report: without the option
+        # the router wrote this one into the working folder under a stale
+        # name (run IT13).
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $reports/congestion_${round}_$antenna_round.rpt
         global_connect
         route_changed
     }

@@ -706,3 +706,33 @@ deciding runs follow the table.
      - --
      - 50%
      - ``route_r20.rst``
+   * - R21
+     - RTL of commits afb16ac and 67aefb7 (resume register), flow of commit 23df674, 53,321 and 53,200 cells
+     - detailed placement (-0.763 and -0.523 ns); both stopped for RTL changes
+     - -0.523
+     - -48.1
+     - --
+     - --
+     - --
+     - 49%
+     - ``route_r22.rst``
+   * - R22
+     - RTL of commit 492aaa6 (DR-84, DR-85), flow of commit 23df674, 53,503 cells
+     - global route stopped by the flow's clock-route check (root net on met1 and met2)
+     - -0.564 (tree)
+     - -44.3
+     - 0.229
+     - --
+     - --
+     - 50%
+     - ``route_r22.rst``
+   * - IT13
+     - stepping ECO of commit 1d67f78 (open guides for detoured nets) on R20, 4 threads
+     - three rounds: +0.026 ns, hold met, 76 pins over (clock-gate pins of the frozen tree among them), 1.83% of cells
+     - +0.026
+     - 0
+     - 0.040
+     - no warning
+     - 0
+     - 50%
+     - ``route_r22.rst``

@@ -17,74 +17,85 @@ height.
 
 ## Status
 
-The design is **not signed off**. The RTL mends four functional misses and
+The design is **not signed off**. The RTL mends six functional misses and
 five faults found at the ports or in the layout (review findings DR-45 to
-DR-48, DR-69 to DR-75 and DR-79): an ingress that stopped for good with
-free nodes left, state readbacks older than their request, multicast copies
-later than 11 + k, two backlogged subscribers below one dequeue every two
-cycles, refill sweeps that lost their credit, a core reset that could change
-a kept quantum, rate, fan-out or group word (in the RTL, and at the slow
-corner through the clear pins of the clock-edge reset), and a drop handle
-cleared with its valid bit. The constraints derate the SRAM setup and hold
-checks by 10%, as their arcs. Every bench run, directed run and function
-figure below is of the present RTL, and the one function check that misses
-is mutants (25 of 30 against 26), whose five survivors over all modules
-cannot change a port.
+DR-48, DR-69 to DR-75, DR-79, DR-84 and DR-85): an ingress that stopped
+for good with free nodes left, state readbacks older than their request,
+multicast copies later than 11 + k, two backlogged subscribers below one
+dequeue every two cycles, refill sweeps that lost their credit, a core
+reset that could change a kept quantum, rate, fan-out or group word (in
+the RTL, and at the slow corner through the clear pins of the clock-edge
+reset), a drop handle cleared with its valid bit, a visit that ended after
+a handed-over multicast copy and took its quantum again, and multicast
+bursts refused after a large group while a refill sweep ran late. The
+constraints derate the SRAM setup and hold checks by 10%, as their arcs.
+Every bench run, directed run and function figure below is of the present
+RTL (commit 492aaa6), and the one function check that misses is mutants
+(25 of 30 against 26), whose five survivors over all modules cannot change
+a port.
 
-The last mend (DR-79, commit 5f7ee79) came from the layout. With the
-clear-to-output arcs traced, which sign-off leaves out, the clock-edge copy
-of the core reset reached the port-0 pins of the quantum, rate, fan-out and
-group macros on run R19 up to 5.1 ns after the setup time of the next edge
-at ss, behind a 7.3 ns buffer chain, so a reset during a write could still
-write a kept word at a mixed address or mask. The copy now also disables
-port 0 of those macros on a timed path. `make reset-check` requires that
-path to meet setup and hold and the copy to hold `csb0` by case analysis.
-It fails on R19 and passes on the placement of the present RTL (gate setup
-+6.8 ns or more at ss, placement estimate).
+The last two mends (DR-84, DR-85) came from driving the block at its ports.
+A visit whose handed-over copy is followed by a copy of the same packet is
+now suspended rather than ended, and resumes without a new quantum, so
+member 6 of the failing case reads back a deficit of 850 rather than 1,850
+(`visit_resume`, `suspended_deficit`). A credit step may now span 2,047
+ticks, a sweep turns late only after bursts have held it for about 5,118
+cycles, and a late sweep keeps one read every two cycles ahead of picks and
+shaper accesses, so a 32-member group sent after a 512-member group meets
+11 + k in all 256 cases of `burst_after_group` and a late sweep still
+credits (`late_sweep_credit`). DR-88 stays open: after multicast bursts at
+one copy per cycle for most of 6,000 cycles, the groups decided before the
+late sweep ends miss 11 + k.
 
-The layout of the present RTL is run R20 (the committed flow from
-synthesis). Its sign-off gave SIGNOFF OPEN with 27 checks passed, and only
-the two listed items open: the mutants, and the command's reading of the
-SRAM check derate (`tool:`). Setup is met at every corner in both modes
-(+0.077 ns at ss), hold +0.030 ns at ff, no pin is over a transition or
-capacitance limit, no net over the antenna ratio, and DRC, LVS, IR drop,
-crossings, gate-level simulation and equivalence pass. `make reset-check`
-passes at ss and ff (gate setup +6.3 ns or more, hold +1.0 ns or more). The
-mean clock insertion at ss is 4.105 ns, 0.105 ns over the specification's
-budget, which is listed. Run R19 is of the RTL before DR-79
-(`runs/route_r19.rst`, `runs/route_r20.rst`).
+The layout of the present RTL has not been completed. Run R22 (the
+committed flow from synthesis at commit 492aaa6, 53,503 cells) read
+-0.714 ns at ss after placement and -0.564 ns after the clock tree, against
+-0.049 ns and -0.056 ns for R20, and its global-route stage stopped on the
+flow's own check of clock routes: the register tree's root net
+(`clk_registers33639`, 770 um between its two pins) ran 221 um on met1 and
+met2 after the stage's last incremental route (`runs/route_r22.rst`). R20
+(commit 5f7ee79, before DR-84 and DR-85) is the last layout signed off as
+far as the listed items allow: SIGNOFF OPEN with 27 checks passed, setup
++0.077 ns at ss, hold +0.030 ns at ff, no transition or capacitance miss,
+DRC 0, LVS clean, and `make reset-check` passing at ss and ff. Its mean
+clock insertion at ss is 4.105 ns, 0.105 ns over the specification's
+budget, which is listed. The layout figures in the table are of R20.
 
-The industrial stepping is not signed off. On R19 (run IT11) its ECO, now
-with up to three rounds and a buffer halfway along a long single-load net,
-met setup after its first round (+0.018 ns at ss) with hold met, but the
-later rounds, which route only the changed nets around all the others,
-sent 7 short nets in the search area round it (one at nine times its base
-length). Its sign-off read setup -2.775 ns at ss on 10 endpoints and 69
-pins over the 1.0 ns transition limit, all on those nets. Hold (60 ps at
-every corner and mode), the frozen items, equivalence, DRC, LVS, antennas,
-the 3% cell budget (1.82%) and the hold-buffer area (0.24%) passed. Routing those nets
-again together with the local nets around them (run IT12) did not help, so
-that change was taken out, and the cause is still open. The stepping must
-be run again on R20 (`runs/route_r20.rst`).
+The industrial stepping is not signed off. Its ECO now gives a changed net
+that the global router sends round the search area one guide over its
+pins' box. On R20 (run IT13) that removed the detours of the later rounds:
+setup stayed at +0.025 ns at ss through all three rounds (IT11 on R19:
+-2.775 ns), hold is met in both modes at every corner, and 1.83% of cells
+were touched. Its sign-off
+(`make signoff-run CONFIG=signoff/numbat_tm_it.toml`) passed 26 checks,
+among them hold at 60 ps in both modes, equivalence, the frozen items,
+antennas, DRC and LVS, and met setup. Open are the mutants, the derate
+reading (`tool:`) and transition: 73 pins over 1.0 ns at ss and one over
+capacitance. 16 of those pins are on one net of R20's clock tree, which the
+stepping must leave as it is: it feeds nine clock gates across the die's
+height, whose clock pins read up to 1.49 ns, inside the base's 1.5 ns. The
+rest are on 8 data nets that the ECO's repair left at up to 1.62 ns. The
+base's clock tree must therefore hold every clock pin to 1.0 ns at ss, and
+the stepping must be run again on the layout of the present RTL.
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Dequeues per 1,000 cycles, 1 to 4 and 64 backlogged subscribers, and pairs | at least 500 | 499.5, 500, 500, 500, 500 with a quantum of one 64-byte copy (the lone subscriber is held by its tokens), and the same with 1,518 bytes; 500.0 for each of twelve pairs of backlogged subscribers (quanta 65 to 1,518, 60- to 128-byte copies) | bench and directed runs `drr_pairs`, `drr_pairs_swept`, commit 50d3463 |
-| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000, 1,000 | bench, commit 50d3463 |
-| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 50d3463 |
-| Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, and behind a member with a second copy or a short quantum | `make multicast-latency`, commit 50d3463 |
-| Refill sweep within 1,024 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), and the idle subscriber gets its rate | bench and directed run `refill_under_load`, commit 50d3463 |
-| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); RTL before DR-79: +0.044 ns (R19) | R20, R19 |
+| Dequeues per 1,000 cycles, 1 to 4 and 64 backlogged subscribers, and pairs | at least 500 | 499.0, 500, 500, 500, 500 with a quantum of one 64-byte copy (the lone subscriber is held by its tokens), and the same with 1,518 bytes; 500.0 for each of twelve pairs of backlogged subscribers (quanta 65 to 1,518, 60- to 128-byte copies) | bench and directed runs `drr_single_rate`, `drr_pairs`, `drr_pairs_swept`, commit 492aaa6 |
+| Copies per 1,000 cycles, sustained, pool full, after a drain | at least 1,000 | 1,000, 1,000, 1,000 | bench, commit 492aaa6 |
+| Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 492aaa6 |
+| Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, behind a member with a second copy or a short quantum, and for a 512-member group followed by a 32-member group at 256 delays and gaps; missed while a sweep is late, which takes bursts over most of 6,000 cycles (DR-88) | `make multicast-latency`, directed runs `burst_after_group`, `latency_after_bursts`, commit 492aaa6 |
+| Refill sweep within its credit step of 2,047 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), the idle subscriber gets its rate, and a sweep made late by bursts and then slowed ends at cycle 6,144 and credits | bench and directed runs `refill_under_load`, `late_sweep_credit`, commit 492aaa6 |
+| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.564 ns after the clock tree, route not reached (R22) | R20 (commit 5f7ee79), R22 |
 | Setup at tt and ff, func; setup in shift | met | met (+3.449 ns at tt, +4.401 ns at ff, +8.071 ns in shift at ss) | R20 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.030 ns, ff) | R20 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R20 |
 | Clock insertion at ss | 4.0 ns (section 12; aim of 2.5 ns missed) | 4.10 ns mean (over the 4.0 ns budget by 0.10 ns), 1.09 ns skew with the useful skew; R19: 3.97 ns | R20, R19 |
 | Port skew at the port registers | 0.5 ns | 0.123 ns at ss in func (0.585 ns in shift, where the bar is 1.5 ns) | R20 |
 | Clock transition | 150 ps at tt | 134 ps, worst register clock pin (R13: 164 ps on 37 pins before the leaf regrouping) | R20, R13 |
-| Utilization of the synthesized netlist | 45% | 45.5% (50,530 cells) | synthesis of R20 |
+| Utilization of the synthesized netlist | 45% | 45.5% (50,530 cells); present RTL 53,503 cells | synthesis of R20, R22 |
 | Outline, frozen at RTL freeze | about twice as wide as tall | core 3,739.80 x 1,830.56 um, die 3,760.04 x 1,852.32 um | R2 synthesis |
 | Standard cells | about 36,000 planned | 50,530 after synthesis; 69,371 placed with buffers, taps, decap and diodes | R20 |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.70% (12.6 mV) | R20 |
@@ -92,16 +103,18 @@ gave each (records in `runs/`).
 | DRC, LVS, router | clean | 0, clean (SRAMs as black boxes), 0 | R20 |
 | Antennas | clean | 0 nets | R20 |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | R20 |
-| Bench | every run passes | 12 of 12, and the 8 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | R20 sign-off, commit 5f7ee79 |
+| Bench | every run passes | 12 of 12, and the 14 directed runs beyond the sign-off list (`make directed-runs`), with assertions compiled | function check and `make directed-runs`, commit 492aaa6 |
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R20 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.59% and 99.17%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | R20 sign-off |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.60% and 99.04%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | function check, commit 492aaa6 |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R19: hold met at every corner in both modes (worst +0.035 ns), 1.82% of cells touched, hold buffers 0.24% of the cell area, taps, frozen items, equivalence, antennas, DRC, LVS pass; setup -2.775 ns at ss and 69 transition and 3 capacitance pins over, on 7 nets that the ECO's later rounds routed round the search area (not signed off) | IT11 (RTL before DR-79) |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R20: setup met (+0.026 ns at ss), hold met at every corner in both modes, 1.83% of cells touched, hold buffers 0.34% of the cell area (`make hold-area`), frozen items, equivalence, antennas, DRC, LVS pass; 73 pins over the 1.0 ns transition (16 on a clock-gate net of the frozen clock tree, up to 1.49 ns; the rest on 8 data nets, up to 1.62 ns) and 1 over capacitance (not signed off) | IT13 (RTL of commit 5f7ee79) |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-the stepping on R20 and its sign-off, the mutants figure, the clock
-insertion budget, and the command's reading of the SRAM check derate.
+the layout and sign-off of the present RTL (R22) and the stepping on it,
+the clock gates' leaf nets that the stepping cannot bring under 1.0 ns, the
+mutants figure, the clock insertion budget, and the command's reading of
+the SRAM check derate.
 
 ## Documents
 
@@ -131,8 +144,11 @@ constraints with its rejection of a positive hold (`make sram-derate
 sram-derate-case`), and the directed bench runs beyond the sign-off list
 (`make directed-runs`, built with assertions). The directed runs
 `ingress_node_wait`, `readback_in_visit`, `refill_under_load`, `drr_pairs` and
-`drr_pairs_swept` failed on the RTL of commit 488e087 and pass on the present
-RTL. CI took 25 minutes (11 steps passed) on a clean clone of commit 1211227
+`drr_pairs_swept` failed on the RTL of commit 488e087, `visit_resume` and
+`burst_after_group` on that of commit d08a71d, `suspended_deficit` on that
+of commit 0a3213b (the same visit and sweeper), and `late_sweep_credit` on
+the first version of the sweep mend (commit afb16ac), and all pass on the
+present RTL. CI took 25 minutes (11 steps passed) on a clean clone of commit 1211227
 on 15 cores.
 
 The sign-off command's constraint check reads the 0.90 early derate on the SRAM
