@@ -228,29 +228,6 @@ repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margi
 hold_clock_cells LOCKED
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
 hold_clock_cells PLACED
-
-# The diode rounds route the nets they change again without the clock
-# layers. In run R22 the register tree's root net (770 um between its two
-# pins, on met3 and met4 until then) came out of them with 221 um on met1 and
-# met2. A clock net left there is reconnected at one load, which makes the
-# incremental router take it up again within the clock layers.
-set stray [clock_nets_on_signal_layers]
-if {[llength $stray]} {
-    puts "Clock nets on met1 and met2 after the diodes: [join $stray {, }]"
-    global_route -start_incremental
-    foreach entry $stray {
-        regexp {^(.*) \(\d+ um\)$} $entry match name
-        set net [[ord::get_db_block] findNet $name]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-    }
-    puts "Incremental route of the clock nets: [route_incremental]"
-}
 check_antennas -report_file $reports/antennas.rpt
 
 # Diodes load the nets they protect, and jumpers move wire to met3 and met4,
