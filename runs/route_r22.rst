@@ -138,11 +138,21 @@ FLOW_VARIANT=it``).
 A probe of the stage, with the clock-route check after each step, found the
 root net clean after the first route and each repair, and on met1 and met2
 after the diode rounds of the antenna repair (``repair_antennas
--diode_only``), which route the nets they change again without the clock
-layers. The stage now reconnects such a clock net at one load inside an
-incremental route, so the router takes it up again within met3 and met4
-(commit f205fa2), and R22 continued from its clock-tree database.
-R22_CONTINUED
+-diode_only``), which route the nets they change again outside the clock
+layers:
+
+.. code-block:: text
+
+   PROBE before antennas
+   PROBE after jumpers
+   PROBE after diodes {clk_registers33639 (221 um)}
+
+Reconnecting such a net at one load inside an incremental route (commit
+f205fa2) made the incremental router take it up again, but on its second
+attempt R22 stopped at the same check with the same 221 um, so that change
+was taken out again (commit 72884cb). The incremental router does not keep
+this net within the clock layers either. R22 holds its clock-tree database
+(-0.564 ns at ss) and has not been routed.
 
 5. Not done
 ===========

@@ -53,7 +53,10 @@ committed flow from synthesis at commit 492aaa6, 53,503 cells) read
 -0.049 ns and -0.056 ns for R20, and its global-route stage stopped on the
 flow's own check of clock routes: the register tree's root net
 (`clk_registers33639`, 770 um between its two pins) ran 221 um on met1 and
-met2 after the stage's last incremental route (`runs/route_r22.rst`). R20
+met2 after the antenna repair's diode rounds had routed it again, which a
+probe of the stage found. An incremental route of that net after
+reconnecting one of its loads left it there too, so R22 has not been
+routed (`runs/route_r22.rst`). R20
 (commit 5f7ee79, before DR-84 and DR-85) is the last layout signed off as
 far as the listed items allow: SIGNOFF OPEN with 27 checks passed, setup
 +0.077 ns at ss, hold +0.030 ns at ff, no transition or capacitance miss,
@@ -148,8 +151,9 @@ sram-derate-case`), and the directed bench runs beyond the sign-off list
 `burst_after_group` on that of commit d08a71d, `suspended_deficit` on that
 of commit 0a3213b (the same visit and sweeper), and `late_sweep_credit` on
 the first version of the sweep mend (commit afb16ac), and all pass on the
-present RTL. CI took 25 minutes (11 steps passed) on a clean clone of commit 1211227
-on 15 cores.
+present RTL. CI took 23 minutes (11 steps passed) on a clean clone of commit 4d5ab19
+on 15 cores, beside a layout run. The commits after it change only
+documents, records and the global-route stage, which CI does not run.
 
 The sign-off command's constraint check reads the 0.90 early derate on the SRAM
 checks as a derate that helps. Every hold constraint of both SRAM models is
