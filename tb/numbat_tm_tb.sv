@@ -4723,15 +4723,16 @@ module numbat_tm_tb;
   // Test: dequeue rate of one backlogged subscriber
   // ==========================================================================
 
-  // One subscriber with a quantum of one 64-byte copy and the largest rate
-  // is kept backlogged with nine copies outstanding, and its copy words are
-  // counted over 12,000 cycles after 3,000 cycles of warm-up. At one copy
-  // every two cycles it spends 32,768 bytes in a 1,024-cycle sweep, one more
-  // than its saturated tokens hold, so the count depends on where the run
-  // starts in the sweep. Subscriber 0, refilled first in each sweep, marks
-  // the sweep start: its rate of 16 gains it about 20 bytes a sweep, and its
-  // tokens are read until they rise. Eight starts follow that mark at steps
-  // of 128 cycles. The rates are printed only.
+  // One subscriber at the largest rate is kept backlogged with nine 64-byte
+  // copies outstanding, and its copies are counted over 12,000 cycles after
+  // 3,000 cycles of warm-up, with a quantum of 64 bytes and then of 1,518.
+  // At one copy every two cycles it spends 32,768 bytes in a 1,024-cycle
+  // sweep, one more than its saturated tokens hold, so the count could
+  // depend on where the run starts in the sweep. Subscriber 0, refilled
+  // first in each sweep, marks the sweep start: its rate of 16 gains it
+  // about 20 bytes a sweep, and its tokens are read until they rise. Eight
+  // starts follow that mark at steps of 128 cycles. The rates are printed
+  // only.
   task automatic test_drr_single_rate();
     localparam int MEASURED    = 300;
     localparam int MARKER      = 0;
@@ -4740,6 +4741,8 @@ module numbat_tm_tb;
     localparam int WARMUP      = 3000;
     localparam int WINDOW      = 12000;
     localparam int QUEUED      = 9;
+    int quanta[2] = '{64, 1518};
+    string figure;
     longint mark;
     longint start;
     longint reference;
@@ -4750,50 +4753,53 @@ module numbat_tm_tb;
     real total;
     bit [31:0] value;
 
-    set_subscriber(MEASURED, 64, ALL_ONES_RATE);
     write_config(TABLE_RATE, MARKER, MARKER_RATE);
-    flush_ingress();
-    step(3 * SWEEP_CYCLES);
+    foreach (quanta[q]) begin
+      figure = quanta[q] == 64 ? "drr_single" : $sformatf("drr_single_quantum%0d", quanta[q]);
+      set_subscriber(MEASURED, quanta[q], ALL_ONES_RATE);
+      flush_ingress();
+      step(3 * SWEEP_CYCLES);
 
-    total = 0.0;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      drain();
+      total = 0.0;
+      for (int phase = 0; phase < PHASES; phase++) begin
+        drain();
 
-      // sweep start from the marker's refill
-      read_table(TABLE_RATE, MARKER, value);
-      previous = token_field(value);
-      start = cycle;
-      while (token_field(value) == previous) begin
-        expect_true(cycle - start < 4 * SWEEP_CYCLES, "marker subscriber never refilled");
+        // sweep start from the marker's refill
         read_table(TABLE_RATE, MARKER, value);
-      end
-      reference = cycle;
-      step(16 + phase * SWEEP_CYCLES / PHASES);
+        previous = token_field(value);
+        start = cycle;
+        while (token_field(value) == previous) begin
+          expect_true(cycle - start < 4 * SWEEP_CYCLES, "marker subscriber never refilled");
+          read_table(TABLE_RATE, MARKER, value);
+        end
+        reference = cycle;
+        step(16 + phase * SWEEP_CYCLES / PHASES);
 
-      // backlog, warm-up and window
-      start = cycle;
-      mark = 0;
-      while (cycle < start + WARMUP + WINDOW) begin
-        queued = model.pending[MEASURED].size();
-        foreach (ingress[j])
-          if (int'(ingress[j][58:50]) == MEASURED)
-            queued++;
-        if (queued < QUEUED)
-          void'(send(unicast_word(MEASURED, handle(), 64, 0, phase)));
-        if (cycle == start + WARMUP)
-          mark = model.sent_copies[MEASURED];
-        step(1);
+        // backlog, warm-up and window
+        start = cycle;
+        mark = 0;
+        while (cycle < start + WARMUP + WINDOW) begin
+          queued = model.pending[MEASURED].size();
+          foreach (ingress[j])
+            if (int'(ingress[j][58:50]) == MEASURED)
+              queued++;
+          if (queued < QUEUED)
+            void'(send(unicast_word(MEASURED, handle(), 64, 0, phase)));
+          if (cycle == start + WARMUP)
+            mark = model.sent_copies[MEASURED];
+          step(1);
+        end
+        count = model.sent_copies[MEASURED] - mark;
+        rate = 1000.0 * real'(count) / real'(WINDOW);
+        total += rate;
+        $display("quantum %0d, phase %0d, start %0d cycles after the marker refill: %0d dequeues in %0d cycles, %0.1f per 1,000 cycles",
+                 quanta[q], phase, start - reference, count, WINDOW, rate);
+        $display("FIGURE %s_phase%0d_dequeues_per_kcycle %0.1f", figure, phase, rate);
+        expect_true(count > 0, "the backlogged subscriber sent nothing in the window");
       end
-      count = model.sent_copies[MEASURED] - mark;
-      rate = 1000.0 * real'(count) / real'(WINDOW);
-      total += rate;
-      $display("phase %0d, start %0d cycles after the marker refill: %0d dequeues in %0d cycles, %0.1f per 1,000 cycles",
-               phase, start - reference, count, WINDOW, rate);
-      $display("FIGURE drr_single_phase%0d_dequeues_per_kcycle %0.1f", phase, rate);
-      expect_true(count > 0, "the backlogged subscriber sent nothing in the window");
+      $display("quantum %0d, mean over %0d phases: %0.1f dequeues per 1,000 cycles", quanta[q], PHASES, total / PHASES);
+      drain();
     end
-    $display("mean over %0d phases: %0.1f dequeues per 1,000 cycles", PHASES, total / PHASES);
-    drain();
     model.final_accounting();
   endtask
 
