@@ -1538,9 +1538,9 @@ the review findings that each checks.
        token for every tick, less four),
        ``test=latency_after_bursts`` (five 511-member groups from a sweep
        start, then an 8-member group within 11 + k) and
-       ``test=drr_single_rate`` (one backlogged subscriber with a quantum
-       of one 64-byte copy over 12,000 cycles at eight starts in the sweep,
-       printed only). The sign-off bench takes twelve runs, so these run
+       ``test=drr_single_rate`` (one backlogged subscriber with 64-byte
+       copies and a quantum of 64 and then 1,518 bytes, over 12,000 cycles
+       at eight starts in the sweep, printed only). The sign-off bench takes twelve runs, so these run
        apart.
      - DR-47, DR-48, DR-62, DR-63, DR-64, DR-69, DR-70, DR-84 to DR-88
    * - Scan shift simulation
