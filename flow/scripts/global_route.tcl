@@ -224,6 +224,19 @@ puts "Incremental route after timing repair: [route_incremental]"
 # did not help: at a ratio margin of 30 the repair added 11,708 diodes, whose
 # load cost 5 ns of setup (runs R1 and P5).
 check_antennas -report_file $reports/antennas_unrepaired.rpt
+
+# The antenna repair's diode rounds route a net with a non-default rule again
+# outside the clock layers. In run R22 the register tree's root net
+# (clk_registers33639, 770 um between its two pins) came out of them with
+# 221 um on met1 and met2. With the rule taken off the two clock nets that
+# carry it, a probe of the stage left it on met3 and met4. Sign-off holds
+# such nets to the LEF's spacing only.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        puts "Non-default rule taken off [$net getName]"
+        $net setNonDefaultRule NULL
+    }
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -iterations 3 -ratio_margin 10 -allow_congestion
 hold_clock_cells LOCKED
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -iterations 2 -ratio_margin 10 -allow_congestion
