@@ -1183,7 +1183,9 @@ activity once it exists.
 ``clk`` enters at the north edge over the gap between columns 3 and 4. A
 root buffer at the pin drives the trunk straight down the gap to the edge of
 the center band, on met3 and met4 with a non-default rule of twice the
-minimum width and spacing. At the trunk's end a tap drives the register
+minimum width and spacing, which the global-route stage takes off before its
+antenna repair, since that repair's diode rounds route a net with the rule
+outside the clock layers. At the trunk's end a tap drives the register
 tree, while the clock-gate tree and the SRAM tree hang straight off the
 trunk. The tree builder makes the trees below from clusters of at most 12
 sinks within 50 um, and each clock gate's output gets a tree of its own.

@@ -151,8 +151,25 @@ Reconnecting such a net at one load inside an incremental route (commit
 f205fa2) made the incremental router take it up again, but on its second
 attempt R22 stopped at the same check with the same 221 um, so that change
 was taken out again (commit 72884cb). The incremental router does not keep
-this net within the clock layers either. R22 holds its clock-tree database
-(-0.564 ns at ss) and has not been routed.
+this net within the clock layers either.
+
+Two more probes ran the stage to the end of the diode rounds. The first
+found no diode on the root net (its two pins only) and a 172 um run on met2
+down from the tap, so the diode rounds route it again for another reason.
+The second took the non-default rule (double spacing) off the two clock
+nets that carry it, ``clk_trunk33638`` and ``clk_registers33639``, before
+the antenna repair, and every clock net stayed on met3 and met4:
+
+.. code-block:: text
+
+   PROBE ndr off clk_trunk33638
+   PROBE ndr off clk_registers33639
+   PROBE after jumpers
+   PROBE after diodes
+
+The stage now takes the rule off those nets before the antenna repair
+(commit 762b020), and R22's global route was started again on that commit
+from its clock-tree database (-0.564 ns at ss). R22_GRT_RESULT
 
 5. Not done
 ===========
