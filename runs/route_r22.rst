@@ -169,12 +169,17 @@ the antenna repair, and every clock net stayed on met3 and met4:
 
 The stage now takes the rule off those nets before the antenna repair
 (commit 762b020), and R22's global route was started again on that commit
-from its clock-tree database (-0.564 ns at ss). R22_GRT_RESULT
+from its clock-tree database (-0.564 ns at ss). The stage then completed, with every
+incremental route clear of congestion, the clock-route check passed, and
+setup at ss on the global-route estimate at -0.922 ns (TNS -491.4 ns),
+against -0.491 ns (TNS -42.3 ns) for R20 at the end of the same stage.
+Detailed routing had started when this record was written, and R22 was
+stopped there by the end of the session.
 
 5. Not done
 ===========
 
-R22 was not signed off, so no layout figure of the present RTL is given
-beyond what this record shows. The stepping was not run on the present
+R22 was not routed in detail or signed off, so no layout figure of the
+present RTL is given beyond what this record shows. The stepping was not run on the present
 RTL, and the clock gates' leaf nets of the clock-tree stage still need a
 limit of 1.0 ns at ss for the stepping to pass.

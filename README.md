@@ -50,13 +50,13 @@ late sweep ends miss 11 + k.
 The layout of the present RTL has not been completed. Run R22 (the
 committed flow from synthesis at commit 492aaa6, 53,503 cells) read
 -0.714 ns at ss after placement and -0.564 ns after the clock tree, against
--0.049 ns and -0.056 ns for R20, and its global-route stage stopped on the
-flow's own check of clock routes: the register tree's root net
-(`clk_registers33639`, 770 um between its two pins) ran 221 um on met1 and
-met2 after the antenna repair's diode rounds had routed it again, which a
-probe of the stage found. An incremental route of that net after
-reconnecting one of its loads left it there too, so R22 has not been
-routed (`runs/route_r22.rst`). R20
+-0.049 ns and -0.056 ns for R20. Its global-route stage first stopped on
+the flow's own check of clock routes: the antenna repair's diode rounds had
+routed the register tree's root net (`clk_registers33639`) again with
+221 um on met1 and met2, because it carried a non-default rule. With that
+rule taken off the clock trunk before the antenna repair, the stage
+completed at -0.922 ns at ss on its estimate (R20: -0.491 ns). Detailed
+routing of R22 had only started (`runs/route_r22.rst`). R20
 (commit 5f7ee79, before DR-84 and DR-85) is the last layout signed off as
 far as the listed items allow: SIGNOFF OPEN with 27 checks passed, setup
 +0.077 ns at ss, hold +0.030 ns at ff, no transition or capacitance miss,
@@ -91,7 +91,7 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 492aaa6 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, behind a member with a second copy or a short quantum, and for a 512-member group followed by a 32-member group at 256 delays and gaps; missed while a sweep is late, which takes bursts over most of 6,000 cycles (DR-88) | `make multicast-latency`, directed runs `burst_after_group`, `latency_after_bursts`, commit 492aaa6 |
 | Refill sweep within its credit step of 2,047 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), the idle subscriber gets its rate, and a sweep made late by bursts and then slowed ends at cycle 6,144 and credits | bench and directed runs `refill_under_load`, `late_sweep_credit`, commit 492aaa6 |
-| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.564 ns after the clock tree, route not reached (R22) | R20 (commit 5f7ee79), R22 |
+| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.922 ns on the global-route estimate, not routed in detail (R22) | R20 (commit 5f7ee79), R22 |
 | Setup at tt and ff, func; setup in shift | met | met (+3.449 ns at tt, +4.401 ns at ff, +8.071 ns in shift at ss) | R20 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.030 ns, ff) | R20 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R20 |
@@ -151,9 +151,8 @@ sram-derate-case`), and the directed bench runs beyond the sign-off list
 `burst_after_group` on that of commit d08a71d, `suspended_deficit` on that
 of commit 0a3213b (the same visit and sweeper), and `late_sweep_credit` on
 the first version of the sweep mend (commit afb16ac), and all pass on the
-present RTL. CI took 23 minutes (11 steps passed) on a clean clone of commit 4d5ab19
-on 15 cores, beside a layout run. The commits after it change only
-documents, records and the global-route stage, which CI does not run.
+present RTL. CI took 28 minutes (11 steps passed) on a clean clone of commit
+8947e8d on 15 cores, beside a layout run.
 
 The sign-off command's constraint check reads the 0.90 early derate on the SRAM
 checks as a derate that helps. Every hold constraint of both SRAM models is
