@@ -120,6 +120,12 @@ export REPAIR_PASSES      = 10000
 # met the clock transition at tt (worst 131 ps); empty turns the step off.
 export CTS_LEAF_SLEW_LIMIT ?= 0.20
 
+# Clock gate leaves with a gate clock pin over this transition at ss (ns) get
+# a buffer halfway to each far group of gates (see flow/scripts/cts.tcl). On
+# run R22's tree the step took the worst gate clock pin from 0.90 to 0.44 ns
+# with 23 buffers; R20's worst gate pin read 1.49 ns after routing without it.
+export CTS_GATE_SLEW_LIMIT ?= 0.45
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

@@ -293,6 +293,128 @@ dict for {name net} $long_leaves {
 puts "Long leaves: [dict size $long_leaves], their registers put behind $groups buffers"
 
 # ------------------------------------------------------------------------------
+# Clock gate leaves
+# ------------------------------------------------------------------------------
+# The gate tree ends in eight leaves for about 80 clock gates spread over the
+# core. On run R20 one clkbuf_16 drove nine gates from the south to the north
+# macro row, and their clock pins read 1.47 to 1.49 ns at ss after routing,
+# against the base's 1.5 ns and the stepping's 1.0 ns; on run R22's tree the
+# worst gate pin estimates 0.90 ns at this point. A leaf with a gate clock
+# pin over CTS_GATE_SLEW_LIMIT (ns at ss on this estimate, empty turns the
+# step off) has its gates grouped by place (within 150 um, six at most), and
+# each group more than 250 um from the leaf's driver goes behind a clkbuf_8
+# halfway between the two, kept inside the band that holds the driver, so
+# that the long wire is cut in two. The step runs again on the new nets, at
+# most three times.
+set gate_slew_limit ""
+if {[info exists ::env(CTS_GATE_SLEW_LIMIT)]} {
+    set gate_slew_limit $::env(CTS_GATE_SLEW_LIMIT)
+}
+set gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+
+# Bands between the macro rows: the center band, and the outer bands between
+# each row and the core edge
+set south_top [$core yMin]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    }
+}
+set band_margin [expr {($::env(MACRO_HALO) + 10) * $dbu}]
+proc band_of {y} {
+    if {$y >= $::north_bottom} { return [list $::north_bottom [$::core yMax]] }
+    if {$y <= $::south_top}    { return [list [$::core yMin] $::south_top] }
+    return [list [expr {$::south_top + $::band_margin}] [expr {$::north_bottom - $::band_margin}]]
+}
+
+proc gate_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::gate_masters} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+proc worst_gate_slew {} {
+    set worst 0.0
+    foreach pin [gate_clock_pins] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set gate_buffers 0
+set gate_reach [expr {150 * $dbu}]
+set gate_near  [expr {250 * $dbu}]
+if {$gate_slew_limit ne ""} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        set long_gate_leaves [dict create]
+        foreach pin [gate_clock_pins] {
+            if {[get_property $pin slew_max] <= $gate_slew_limit} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            dict set long_gate_leaves [$net getName] $net
+        }
+        puts [format "Clock gate leaves, pass %d: worst gate clock pin %.3f ns, %d leaves over %.2f ns" \
+            $pass [worst_gate_slew] [dict size $long_gate_leaves] $gate_slew_limit]
+        if {![dict size $long_gate_leaves]} break
+        dict for {name net} $long_gate_leaves {
+            set driver_x ""
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                lassign [$iterm getAvgXY] found x y
+                if {[$iterm isOutputSignal]} {
+                    lassign [list $x $y] driver_x driver_y
+                } elseif {[[[$iterm getInst] getMaster] getName] in $gate_masters} {
+                    lappend sinks [list "[[$iterm getInst] getName]/CLK" $x $y]
+                }
+            }
+            if {$driver_x eq ""} {
+                error "clock gate leaf $name has no driver"
+            }
+            set sinks [lsort -integer -index 1 $sinks]
+            while {[llength $sinks]} {
+                lassign [lindex $sinks 0] first x0 y0
+                set group {}
+                set rest {}
+                foreach sink $sinks {
+                    set distance [expr {abs([lindex $sink 1] - $x0) + abs([lindex $sink 2] - $y0)}]
+                    if {[llength $group] < 6 && $distance <= $gate_reach} {
+                        lappend group $sink
+                    } else {
+                        lappend rest $sink
+                    }
+                }
+                set sinks $rest
+                set pins {}
+                set x 0.0
+                set y 0.0
+                foreach sink $group {
+                    lappend pins [get_pins [lindex $sink 0]]
+                    set x [expr {$x + [lindex $sink 1]}]
+                    set y [expr {$y + [lindex $sink 2]}]
+                }
+                set x [expr {$x / [llength $group]}]
+                set y [expr {$y / [llength $group]}]
+                if {abs($x - $driver_x) + abs($y - $driver_y) <= $gate_near} continue
+                lassign [band_of $driver_y] low high
+                set mid_x [expr {($x + $driver_x) / 2.0}]
+                set mid_y [expr {min(max(($y + $driver_y) / 2.0, $low), $high)}]
+                set buffer [insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                    -location [list [microns $mid_x] [microns $mid_y]] -buffer_name clkbuf_gate -net_name clknet_gate]
+                [sta::sta_to_db_net [output_net $buffer]] setSigType CLOCK
+                incr gate_buffers
+            }
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "Clock gate leaves: %d buffers, worst gate clock pin %.3f ns" $gate_buffers [worst_gate_slew]]
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer halfway from its leaf, since a single
