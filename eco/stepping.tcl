@@ -288,6 +288,37 @@ proc repair_left_nets {} {
     puts "Nets left over a limit: $resized drivers resized, $split buffers added"
 }
 
+# Drivers of data nets that the last round's extraction shows over a limit
+# get the next larger size, up to three times, judged on that extraction:
+# the extracted wire stays on the net when only its driver changes. The
+# repair of the next round estimates every net from its Steiner tree, and on
+# run IT13 seven such nets read under the limit there (net26145, a buf_4
+# with 0.25 pF of routed wire, 1.42 ns on the extraction) and were left over
+# it after the last round. On IT13's routed database this step cleared all
+# seven with 12 larger drivers (probe on its sign-off extraction).
+proc resize_routed_drivers {} {
+    set resized 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set changed 0
+        dict for {name net} [electrical_nets] {
+            if {[$net getSigType] eq "CLOCK"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                set larger [next_size [[$inst getMaster] getName]]
+                if {$larger ne ""} {
+                    replace_cell [$inst getName] $larger
+                    incr changed
+                }
+            }
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "Drivers of nets over a limit on the extraction: $resized resized, [dict size [electrical_nets]] nets left over a limit"
+}
+
 # Nets over the antenna ratio, from the report of check_antennas
 proc antenna_nets {report} {
     check_antennas -report_file $report
@@ -707,19 +738,26 @@ proc extract_round {round} {
 # Rounds
 # ------------------------------------------------------------------------------
 # A round repairs on the parasitics it has, legalizes the new and resized
-# cells, routes the changed nets and extracts them. Up to two more rounds
-# repair what the extraction still shows.
+# cells, routes the changed nets and extracts them. Up to three more rounds
+# repair what the extraction still shows. On run IT13 the third round still
+# left 8 nets over a limit.
 set slew_margin      5
-set hold_margin      {0.04 0.03 0.03}
+set hold_margin      {0.04 0.03 0.03 0.03}
 set setup_tolerance  0.10
 set cell_share       0.029
 set diodes_inserted  0
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set start [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    # Nets over a limit on the last round's extraction get larger drivers
+    # before the estimate replaces that extraction.
+    if {$round > 1} {
+        resize_routed_drivers
     }
 
     # The last round's detours are routed again, so they are judged by their
