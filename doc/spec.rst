@@ -1209,6 +1209,17 @@ spread placement, the leaves behind the head write buffer's entry gates
 drove 12 registers over about 400 um and reached 164 ps at tt after routing
 (run R13), against 131 ps at worst with the regrouping (run R14).
 
+The clock-gate tree ends in eight leaves for about 80 gates spread over the
+core, and a leaf net can span the die's height: on run R20 one clkbuf_16
+drove nine gates from the south to the north macro row, and their clock pins
+read 1.47 to 1.49 ns at ss after routing, against the stepping's 1.0 ns. A
+leaf with a gate clock pin over 0.45 ns at ss on the tree's placement
+estimate therefore has its gates grouped by place, six at most within
+150 um, and each group more than 250 um from the leaf's driver goes behind a
+clkbuf_8 halfway between the two, kept inside the driver's band. The step
+runs again on the new nets, at most three times; on run R23's tree it
+took the worst gate clock pin from 0.90 to 0.44 ns with 23 buffers.
+
 After routing, the repair stage on the extraction clocks later the
 registers and SRAM ports that miss setup while their own launched paths
 and hold leave room: one to three clkbuf_1 in series beside the clock pin,
@@ -1627,7 +1638,9 @@ routed at over twice its estimate. A rerouted net whose global route spans
 more than twice its pins' box plus four gcells is given one guide over that
 box, a gcell wider, on met1 to met4, and the detailed router routes it
 there.
-Each round is extracted as sign-off extracts, and up to three rounds are
-run. The netlist is compared with the base revision's synthesis, which is
+Each round is extracted as sign-off extracts, and up to four rounds are
+run. Before a later round repairs on its estimate, the driver of each data
+net over a limit on the last extraction takes the next larger size, up to
+three times, judged on that extraction. The netlist is compared with the base revision's synthesis, which is
 the unchanged RTL, and the layout with the base database for the frozen
 items.
