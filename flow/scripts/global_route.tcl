@@ -275,6 +275,70 @@ puts "Incremental route after the last hold repair: [route_incremental]"
 # A whole route at this point (run R11b) put the clock nets back, but left
 # 33 pins over the transition limit, up to 3.4 ns, on nets that it lengthened
 # after the last repair.
+# The diode rounds can still take a clock net down to met1 and met2 with the
+# rule off: in run R23 the register tree's root net (clk_registers33639) came
+# out of repair_antennas -diode_only with 207 um there, and a reconnect inside
+# an incremental route, with the signal layers raised to met3 for it, left it
+# so (probe of the stage with the check after each step). The global router
+# keeps no record of the clock layers for a net that it routes again there.
+# The guides of such a net on met1 and met2 outside its pins' gcells are
+# therefore moved to met3 and met4 over the same gcells, and the detailed
+# router, which routes inside the guides, keeps the net on the clock layers.
+proc lift_clock_guides {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set met3  [$tech findLayer met3]
+    set met4  [$tech findLayer met4]
+    set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+    foreach entry [clock_nets_on_signal_layers] {
+        regexp {^(.*) \([0-9]+ um\)$} $entry match name
+        set net [$block findNet $name]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set gx [expr {$x / $gcell}]
+            set gy [expr {$y / $gcell}]
+            lappend pins [list [expr {($gx - 1) * $gcell}] [expr {($gy - 1) * $gcell}] \
+                               [expr {($gx + 2) * $gcell}] [expr {($gy + 2) * $gcell}]]
+        }
+        set kept   {}
+        set lifted {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set low [expr {[[$guide getLayer] getName] in {met1 met2}}]
+            set inside 0
+            foreach area $pins {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                    set inside 1
+                }
+            }
+            if {$low && !$inside} {
+                lappend lifted $rect
+            } else {
+                lappend kept [list [$guide getLayer] [$guide getViaLayer] $rect [$guide isCongested]]
+            }
+        }
+        $net clearGuides
+        foreach guide $kept {
+            lassign $guide layer via rect congested
+            set box [odb::Rect]
+            $box init {*}$rect
+            odb::dbGuide_create $net $layer $via $box $congested
+        }
+        foreach rect [lsort -unique $lifted] {
+            set box [odb::Rect]
+            $box init {*}$rect
+            odb::dbGuide_create $net $met3 $met3 $box 0
+            odb::dbGuide_create $net $met3 $met4 $box 0
+            odb::dbGuide_create $net $met4 $met4 $box 0
+        }
+        puts "Clock guides lifted to met3 and met4: $entry, [llength [lsort -unique $lifted]] guides"
+    }
+}
+lift_clock_guides
+
 set stray [clock_nets_on_signal_layers]
 if {[llength $stray]} {
     error "[llength $stray] clock nets run on met1 and met2: [join [lrange $stray 0 9] {, }]"
