@@ -86,6 +86,80 @@ proc larger_sizes {cell} {
 }
 
 set hold_floor [expr {min([hold_worst], $hold_margin)}]
+
+# ------------------------------------------------------------------------------
+# Delay cells on paths short of setup
+# ------------------------------------------------------------------------------
+# The hold repairs of the earlier stages leave delay cells on paths that miss
+# setup once routed. After the second repair round of run R23, the head
+# table's write data din0[10] missed setup by 0.190 ns through hold34435, a
+# dlygate4sd3_1 of 1.256 ns at ss, while every path through that cell kept
+# 0.523 ns of hold at ff; as a dlygate4sd2_1 the endpoint read +0.502 ns and
+# the paths through it 0.311 ns of hold at ff (probe on that round's
+# extraction). A delay cell on the worst path of an endpoint below the
+# margin therefore steps down through dlygate4sd3_1, dlygate4sd2_1,
+# dlygate4sd1_1 and buf_2 while the endpoint gains, no other endpoint falls
+# below the worst slack, and every path through the cell keeps 0.10 ns of
+# hold at both corners, which leaves room for the stepping's 20 ps more
+# hold uncertainty.
+set delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_2}
+set delay_hold  0.10
+
+proc hold_through {pin} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -through $pin -path_delay min -corner $corner] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set shortened [dict create]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max $size_margin -group_path_count 200 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    set gained 0
+    foreach name $endpoints {
+        set end   [get_pins $name]
+        set path  [lindex [find_timing_paths -to $end -path_delay max] 0]
+        set slack [get_property $path slack]
+        if {$slack >= $size_margin} continue
+        foreach pin [[$path path] pins] {
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+            set inst     [$pin instance]
+            set original [get_name [$inst liberty_cell]]
+            set step     [lsearch -exact $delay_cells $original]
+            if {$step < 0 || $step == [llength $delay_cells] - 1} continue
+            set kept  $original
+            set worst [setup_worst]
+            foreach smaller [lrange $delay_cells [expr {$step + 1}] end] {
+                replace_cell $inst $smaller
+                set now [get_property $end slack_max]
+                set all [setup_worst]
+                if {$now > $slack + 0.002 && ($all >= $worst - 0.0005 || $all >= $now - 0.0005)
+                    && [hold_through $pin] >= $delay_hold && [hold_worst] >= $hold_floor} {
+                    set slack $now
+                    set kept  $smaller
+                } else {
+                    break
+                }
+            }
+            replace_cell $inst $kept
+            if {$kept ne $original} {
+                dict set shortened [get_full_name $inst] $kept
+                incr gained
+                puts [format "Delay cells, pass %d: %s %s -> %s, %s at %.3f ns" $pass [get_full_name $inst] $original $kept $name $slack]
+            }
+        }
+    }
+    puts [format "Delay cells, pass %d: %d cells stepped down, setup WNS %.3f ns, hold WNS %.3f ns" $pass $gained [setup_worst] [hold_worst]]
+    if {!$gained} break
+}
+puts "Delay cells stepped down: [dict size $shortened]"
+
 set resized [dict create]
 for {set pass 1} {$pass <= $size_passes} {incr pass} {
     # Endpoints are named first, since a change frees the paths found.
