@@ -237,18 +237,21 @@ The block is not signed off. The README's targets table gives each open
 item with its best figure and the run that measured it, and the design
 review gives the open functional cases. At the time of writing they are:
 
-- The layout of the present RTL (commit 492aaa6) is not complete: run R22
-  read -0.564 ns of setup at ss after the clock tree. The last layout
-  signed off as far as the listed items allow is R20, of the RTL before
-  the suspended visit and the late-sweep priority: setup +0.077 ns at ss,
-  hold +0.030 ns at ff, no transition or capacitance miss, DRC 0, LVS
-  clean, and a mean clock insertion of 4.105 ns at ss against the 4.0 ns
-  budget.
-- The stepping is not signed off. On R20 (run IT13) it met setup
-  (+0.026 ns at ss) and hold at every corner in both modes, and left 73
-  pins over its 1.0 ns transition limit: 16 on a clock-gate leaf net of
-  the frozen clock tree (up to 1.49 ns) and the rest on 8 data nets (up
-  to 1.62 ns).
+- The layout of the present RTL (commit 492aaa6) is routed but not signed
+  off: run R23 misses setup at ss on the flow's extraction by 0.089 ns
+  after the sizing stage's route,
+  mostly on the scan enable's budget into the timebase registers
+  (-0.059 ns), and has not been through the sign-off run, the clock report
+  or the reset check. The last layout signed off as far as the listed
+  items allow is R20, of the RTL before the suspended visit and the
+  late-sweep priority: setup +0.077 ns at ss, hold +0.030 ns at ff, no
+  transition or capacitance miss, DRC 0, LVS clean, and a mean clock
+  insertion of 4.105 ns at ss against the 4.0 ns budget.
+- The stepping is not signed off and has not been run on R23. On R20 (run
+  IT14) it met setup (+0.011 ns at ss) and hold at every corner in both
+  modes, and left 19 pins over its 1.0 ns transition limit, all on a
+  clock-gate leaf net of R20's frozen clock tree (up to 1.488 ns); no data
+  net was over the limit. R23's clock tree buffers such leaves.
 - After multicast bursts at one copy per cycle for most of 6,000 cycles a
   refill sweep turns late, and the copies of groups decided before it ends
   miss 11 + k.

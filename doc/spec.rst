@@ -1184,8 +1184,10 @@ activity once it exists.
 root buffer at the pin drives the trunk straight down the gap to the edge of
 the center band, on met3 and met4 with a non-default rule of twice the
 minimum width and spacing, which the global-route stage takes off before its
-antenna repair, since that repair's diode rounds route a net with the rule
-outside the clock layers. At the trunk's end a tap drives the register
+antenna repair. That repair's diode rounds can route a clock net again
+outside the clock layers, with or without the rule, so the stage then moves
+any clock net's guides on met1 and met2 away from its pins to met3 and met4
+over the same gcells, and the detailed router keeps it there. At the trunk's end a tap drives the register
 tree, while the clock-gate tree and the SRAM tree hang straight off the
 trunk. The tree builder makes the trees below from clusters of at most 12
 sinks within 50 um, and each clock gate's output gets a tree of its own.
@@ -1231,7 +1233,11 @@ most of them the access data registers of the enqueue and search and the
 free list's counts.
 
 Endpoints that stay short of setup after both repair rounds are closed by
-sizing alone, on the second round's extraction. Each combinational cell on
+sizing alone, on the second round's extraction. First, a delay cell that
+an earlier hold repair left on the worst path of such an endpoint steps
+down through dlygate4sd3_1, dlygate4sd2_1, dlygate4sd1_1 and buf_2 while
+every path through it keeps 0.10 ns of hold at both corners: on run R23
+the head table's write data gained 1.04 ns in this way. Each combinational cell on
 the worst path of an endpoint under 0.10 ns is tried at every larger drive
 of its family, and a size is kept where the endpoint gains, no other
 endpoint falls below the worst slack and hold keeps 0.02 ns. Run R19 resized

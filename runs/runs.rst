@@ -718,10 +718,10 @@ deciding runs follow the table.
      - ``route_r22.rst``
    * - R22
      - RTL of commit 492aaa6 (DR-84, DR-85), flow of commit 23df674, 53,503 cells
-     - global route stopped by the flow's clock-route check (root net on met1 and met2)
-     - -0.564 (tree)
-     - -44.3
-     - 0.229
+     - global route completed on its second attempt (trunk rule taken off); detailed route stopped by the end of a session
+     - -0.922 (global route)
+     - -491.4
+     - 0.202
      - --
      - --
      - 50%
@@ -736,3 +736,23 @@ deciding runs follow the table.
      - 0
      - 50%
      - ``route_r22.rst``
+   * - R23
+     - R22's synthesis and placement (RTL of commit 492aaa6), flow from the tree on at commits 8da5dbb to f99a6a8 (clock-gate leaf buffers, lifted clock guides, delay-cell step-down), 8 threads
+     - routed, sizing stage routed at -0.089 ns, its ECO passes running at this writing; not signed off
+     - -0.089
+     - -1.33
+     - 0.024
+     - 0
+     - 0
+     - 51%
+     - ``route_r23.rst``
+   * - IT14
+     - stepping ECO of commit 4dc0eed (drivers sized on each round's extraction, up to four rounds) on R20, 4 threads
+     - four rounds and sign-off run: transition open only on the frozen clock-gate net (19 pins, up to 1.488 ns), no data net over a limit; the RTL comparison fails, since R20 is of the RTL before DR-84 and DR-85
+     - +0.011
+     - 0
+     - 0.041
+     - no warning
+     - 0
+     - 50%
+     - ``route_r23.rst``

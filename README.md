@@ -47,39 +47,48 @@ credits (`late_sweep_credit`). DR-88 stays open: after multicast bursts at
 one copy per cycle for most of 6,000 cycles, the groups decided before the
 late sweep ends miss 11 + k.
 
-The layout of the present RTL has not been completed. Run R22 (the
-committed flow from synthesis at commit 492aaa6, 53,503 cells) read
--0.714 ns at ss after placement and -0.564 ns after the clock tree, against
--0.049 ns and -0.056 ns for R20. Its global-route stage first stopped on
-the flow's own check of clock routes: the antenna repair's diode rounds had
-routed the register tree's root net (`clk_registers33639`) again with
-221 um on met1 and met2, because it carried a non-default rule. With that
-rule taken off the clock trunk before the antenna repair, the stage
-completed at -0.922 ns at ss on its estimate (R20: -0.491 ns). Detailed
-routing of R22 had only started (`runs/route_r22.rst`). R20
-(commit 5f7ee79, before DR-84 and DR-85) is the last layout signed off as
-far as the listed items allow: SIGNOFF OPEN with 27 checks passed, setup
-+0.077 ns at ss, hold +0.030 ns at ff, no transition or capacitance miss,
-DRC 0, LVS clean, and `make reset-check` passing at ss and ff. Its mean
-clock insertion at ss is 4.105 ns, 0.105 ns over the specification's
-budget, which is listed. The layout figures in the table are of R20.
+The layout of the present RTL is routed but not signed off. Run R23
+takes R22's synthesis and placement (commit 492aaa6, 53,503 cells) and runs
+the flow from the clock tree on with three changes: the clock gates' long
+leaves get a buffer halfway to each far group of gates (worst gate clock
+pin 0.90 ns before, 0.44 ns after, at ss on the tree's estimate), a clock
+net that the antenna repair's diode rounds take down to met1 and met2 has
+those guides moved to met3 and met4 (the register tree's root net, 207 um),
+and the sizing stage steps down delay cells that an earlier hold repair
+left on paths short of setup. Its detailed route ended with no violation.
+On the flow's own extraction at ss, setup read -0.445 ns after the first
+repair round and -0.190 ns after the second (R20: -0.547 and +0.062 ns);
+the sizing stage took its worst path, the head table's write data through
+a 1.256 ns delay cell, to +0.846 ns by a smaller cell, and its route
+read -0.089 ns; its ECO passes were still running when this was written. The misses left are the scan enable's budget into the timebase
+registers (-0.059 ns through a chain of 15 buffers from the pin, counted
+from a register mean 0.2 ns later than R20's) and a few register paths of the
+search, free list, enqueue and visit. R23 has not been through
+`make signoff-run`, the clock report or the reset check
+(`runs/route_r23.rst`). R20 (commit 5f7ee79, before DR-84 and DR-85) is
+the last layout signed off as far as the listed items allow: SIGNOFF OPEN
+with 27 checks passed, setup +0.077 ns at ss, hold +0.030 ns at ff, no
+transition or capacitance miss, DRC 0, LVS clean, and `make reset-check`
+passing at ss and ff. Its mean clock insertion at ss is 4.105 ns, 0.105 ns
+over the specification's budget, which is listed. The sign-off figures in
+the table are of R20 unless a row names R23.
 
-The industrial stepping is not signed off. Its ECO now gives a changed net
+The industrial stepping is not signed off. Its ECO gives a changed net
 that the global router sends round the search area one guide over its
-pins' box. On R20 (run IT13) that removed the detours of the later rounds:
-setup stayed at +0.025 ns at ss through all three rounds (IT11 on R19:
--2.775 ns), hold is met in both modes at every corner, and 1.83% of cells
-were touched. Its sign-off
-(`make signoff-run CONFIG=signoff/numbat_tm_it.toml`) passed 26 checks,
-among them hold at 60 ps in both modes, equivalence, the frozen items,
-antennas, DRC and LVS, and met setup. Open are the mutants, the derate
-reading (`tool:`) and transition: 73 pins over 1.0 ns at ss and one over
-capacitance. 16 of those pins are on one net of R20's clock tree, which the
-stepping must leave as it is: it feeds nine clock gates across the die's
-height, whose clock pins read up to 1.49 ns, inside the base's 1.5 ns. The
-rest are on 8 data nets that the ECO's repair left at up to 1.62 ns. The
-base's clock tree must therefore hold every clock pin to 1.0 ns at ss, and
-the stepping must be run again on the layout of the present RTL.
+pins' box, and before each later round it gives the driver of each data
+net over a limit on the last extraction the next larger size, judged on
+that extraction, in up to four rounds. On R20 (run IT14, commit 4dc0eed)
+the ECO's last extraction left no data net over the 1.0 ns limit (IT13:
+eight), setup at +0.011 ns at ss, hold met at every corner in both modes,
+1.83% of cells touched and hold buffers at 0.34% of the cell area. Its
+sign-off run left transition open only on one net of R20's clock tree,
+which the stepping must leave as it is: it feeds nine clock gates across
+the die's height, whose clock pins read up to 1.488 ns (19 pins with its
+diodes, dummy load and driver). LVS, DRC, antennas, the frozen items,
+equivalence and hold at 60 ps passed; its RTL comparison failed because
+R20's netlist is of the RTL before DR-84 and DR-85, so IT14 stands only
+for the ECO's method. R23's clock tree is the one that the stepping must
+be run on, and that has not been done.
 The table gives the specification's
 targets against the latest measured results and the run or commit that
 gave each (records in `runs/`).
@@ -91,7 +100,7 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 492aaa6 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, behind a member with a second copy or a short quantum, and for a 512-member group followed by a 32-member group at 256 delays and gaps; missed while a sweep is late, which takes bursts over most of 6,000 cycles (DR-88) | `make multicast-latency`, directed runs `burst_after_group`, `latency_after_bursts`, commit 492aaa6 |
 | Refill sweep within its credit step of 2,047 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), the idle subscriber gets its rate, and a sweep made late by bursts and then slowed ends at cycle 6,144 and credits | bench and directed runs `refill_under_load`, `late_sweep_credit`, commit 492aaa6 |
-| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.922 ns on the global-route estimate, not routed in detail (R22) | R20 (commit 5f7ee79), R22 |
+| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.089 ns after the sizing stage's route, on the flow's extraction, not signed off (R23) | R20 (commit 5f7ee79), R23 |
 | Setup at tt and ff, func; setup in shift | met | met (+3.449 ns at tt, +4.401 ns at ff, +8.071 ns in shift at ss) | R20 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.030 ns, ff) | R20 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R20 |
@@ -110,14 +119,13 @@ gave each (records in `runs/`).
 | Gate-level simulation | every run passes on both netlists | 24 of 24 | R20 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control logic | 99.60% and 99.04%; 25 of 30 (listed miss, the five survivors cannot change a port) and 17 of 20 | function check, commit 492aaa6 |
 | Scan shift through every chain | every bit at its chain's length | 8 chains pass on the stitched netlist | CI, commit 94f7e35 |
-| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R20: setup met (+0.026 ns at ss), hold met at every corner in both modes, 1.83% of cells touched, hold buffers 0.34% of the cell area (`make hold-area`), frozen items, equivalence, antennas, DRC, LVS pass; 73 pins over the 1.0 ns transition (16 on a clock-gate net of the frozen clock tree, up to 1.49 ns; the rest on 8 data nets, up to 1.62 ns) and 1 over capacitance (not signed off) | IT13 (RTL of commit 5f7ee79) |
+| Industrial stepping (ECO) | hold uncertainty 60 ps, 1.0 ns transition, at most 3% of cells, hold buffers under 8%, setup met | on R20: setup met (+0.011 ns at ss), hold met at every corner in both modes, 1.83% of cells touched, hold buffers 0.34% of the cell area (`make hold-area`), frozen items, equivalence, antennas, DRC, LVS pass; 19 pins over the 1.0 ns transition, all on one clock-gate net of R20's frozen clock tree (up to 1.488 ns), none on a data net; RTL comparison fails on R20's older RTL; not run on R23 (not signed off) | IT14 (ECO of commit 4dc0eed on R20) |
 
 Open items are listed in `signoff/pending` with their figures, and in the
 design review (`doc/design_review.rst`) with their cases. The main ones are
-the layout and sign-off of the present RTL (R22) and the stepping on it,
-the clock gates' leaf nets that the stepping cannot bring under 1.0 ns, the
-mutants figure, the clock insertion budget, and the command's reading of
-the SRAM check derate.
+R23's last setup misses and its sign-off, the stepping on R23, the mutants
+figure, the clock insertion budget, and the command's reading of the SRAM
+check derate.
 
 ## Documents
 
