@@ -129,6 +129,8 @@ comparison (``rtl``: 3,109 of 6,036 registers differ), because the
 checkout's RTL is that of commit 492aaa6 and R20's netlist is of the RTL
 before DR-84 and DR-85. IT14 therefore stands only for the ECO's method;
 the stepping of record must run on the base of the present RTL.
+Its figures are kept in ``runs/signoff.csv`` under ``numbat_tm-it14``,
+written by the sign-off command's record; ``numbat_tm-it`` stays IT13's.
 
 4. R23: detailed route and repair rounds
 ========================================
