@@ -238,8 +238,8 @@ item with its best figure and the run that measured it, and the design
 review gives the open functional cases. At the time of writing they are:
 
 - The layout of the present RTL (commit 492aaa6) is routed but not signed
-  off: run R23 misses setup at ss on the flow's extraction by 0.089 ns
-  after the sizing stage's route,
+  off: run R23 misses setup at ss on the flow's extraction by 0.066 ns
+  at the end of the flow,
   mostly on the scan enable's budget into the timebase registers
   (-0.059 ns), and has not been through the sign-off run, the clock report
   or the reset check. The last layout signed off as far as the listed

@@ -147,7 +147,7 @@ Global route (estimate)                     -0.491 / -42.3 ns    -0.609 / -269.0
 Detailed route, extracted                   --                   -1.086 / -117.6 ns
 First repair round, routed                  -0.547 / -9.95 ns    -0.445 / -17.6 ns
 Second round, kept ECO state                +0.062 ns            -0.190 ns (state 3)
-Sizing stage                                +0.077 ns            -0.089 ns (its route)
+Sizing stage                                +0.077 ns            -0.066 ns (ECO state 2)
 =========================================== ==================== ====================
 
 The first round clocked 437 register and SRAM clock pins later (500
@@ -186,9 +186,24 @@ The sizing stage (``5_5_size``) on the second round's database:
    Sizing pass 2: 14 cells resized, setup WNS -0.059 ns, hold WNS 0.031 ns
    Sizing pass 3: 2 cells resized, setup WNS -0.059 ns, hold WNS 0.031 ns
    ECO state 0: setup -0.089 ns, hold 0.024 ns, 0 pins over a limit, 8 antenna nets
+   ECO state 1: setup -0.112 ns, hold 0.025 ns, 0 pins over a limit, 0 antenna nets
+   ECO state 2: setup -0.066 ns, hold 0.024 ns, 0 pins over a limit, 0 antenna nets
+   ECO state 3: setup -0.067 ns, hold 0.024 ns, 0 pins over a limit, 0 antenna nets
+   ECO: state 2 kept
 
-The stage's ECO passes (useful skew and sizing on each extraction) were
-still running when this record was written.
+The final stage read:
+
+.. code-block:: text
+
+   Timing slow  setup WNS   -0.066 ns  TNS     -0.272 ns  hold WNS    0.304 ns
+   Timing fast  setup WNS    3.913 ns  TNS      0.000 ns  hold WNS    0.024 ns
+
+with no pin over a transition or capacitance limit at either corner, and
+the hand-off views and GDS were written.
+
+.. image:: img/numbat_tm_route_r23.png
+
+The picture shows met1 to met3 of R23's GDS (``make route-image``).
 
 The worst endpoint left by the sizing is the scan enable's budget into the
 timebase registers, ``u_timebase.count_gray[14]`` among them (slow corner,

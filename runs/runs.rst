@@ -738,9 +738,9 @@ deciding runs follow the table.
      - ``route_r22.rst``
    * - R23
      - R22's synthesis and placement (RTL of commit 492aaa6), flow from the tree on at commits 8da5dbb to f99a6a8 (clock-gate leaf buffers, lifted clock guides, delay-cell step-down), 8 threads
-     - routed, sizing stage routed at -0.089 ns, its ECO passes running at this writing; not signed off
-     - -0.089
-     - -1.33
+     - routed, routed, GDS and hand-off views; -0.066 ns at ss on the flow's extraction; not signed off
+     - -0.066
+     - -0.27
      - 0.024
      - 0
      - 0

@@ -59,8 +59,8 @@ left on paths short of setup. Its detailed route ended with no violation.
 On the flow's own extraction at ss, setup read -0.445 ns after the first
 repair round and -0.190 ns after the second (R20: -0.547 and +0.062 ns);
 the sizing stage took its worst path, the head table's write data through
-a 1.256 ns delay cell, to +0.846 ns by a smaller cell, and its route
-read -0.089 ns; its ECO passes were still running when this was written. The misses left are the scan enable's budget into the timebase
+a 1.256 ns delay cell, to +0.846 ns by a smaller cell, and R23 ended at
+-0.066 ns (TNS -0.27 ns), hold +0.024 ns at ff, no pin over a limit. The misses left are the scan enable's budget into the timebase
 registers (-0.059 ns through a chain of 15 buffers from the pin, counted
 from a register mean 0.2 ns later than R20's) and a few register paths of the
 search, free list, enqueue and visit. R23 has not been through
@@ -100,7 +100,7 @@ gave each (records in `runs/`).
 | Unicast latency, empty eligible subscriber | at most 11 cycles | 9 | bench, commit 492aaa6 |
 | Multicast copy k latency | 11 + k | met for every copy of groups of 8, 12, 15, 16, 24, 32, 64 and 100 distinct empty, eligible members (last copies at 18, 22, 25, 26, 34, 42, 74, 110), behind dequeued, ineligible and dropped members, behind a member with a second copy or a short quantum, and for a 512-member group followed by a 32-member group at 256 delays and gaps; missed while a sweep is late, which takes bursts over most of 6,000 cycles (DR-88) | `make multicast-latency`, directed runs `burst_after_group`, `latency_after_bursts`, commit 492aaa6 |
 | Refill sweep within its credit step of 2,047 ticks | every sweep credits | every sweep credits with four queues kept full at the largest quantum (longest 327 ticks in `test=shaping`), the idle subscriber gets its rate, and a sweep made late by bursts and then slowed ends at cycle 6,144 and credits | bench and directed runs `refill_under_load`, `late_sweep_credit`, commit 492aaa6 |
-| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.089 ns after the sizing stage's route, on the flow's extraction, not signed off (R23) | R20 (commit 5f7ee79), R23 |
+| Setup at ss 1.60 V 100 C, func | met | +0.077 ns (R20: the second repair round kept +0.062 ns, and the sizing stage resized 31 cells); present RTL: -0.066 ns at the end of the flow, on its own extraction, not signed off (R23) | R20 (commit 5f7ee79), R23 |
 | Setup at tt and ff, func; setup in shift | met | met (+3.449 ns at tt, +4.401 ns at ff, +8.071 ns in shift at ss) | R20 |
 | Hold at ss, tt and ff, both modes | met | met at every corner in both modes (worst +0.030 ns, ff) | R20 |
 | Maximum transition and capacitance | 1.5 ns; Liberty limits | none over either | R20 |
