@@ -239,10 +239,9 @@ review gives the open functional cases. At the time of writing they are:
 
 - The layout of the present RTL (commit 492aaa6) is routed but not signed
   off: run R23 misses setup at ss on the flow's extraction by 0.066 ns
-  at the end of the flow,
-  mostly on the scan enable's budget into the timebase registers
-  (-0.059 ns), and has not been through the sign-off run, the clock report
-  or the reset check. The last layout signed off as far as the listed
+  (8 endpoints, the worst from the enqueue's bypass check into its drop
+  valid, in a partial sign-off run), and has not been through the whole
+  sign-off run, the clock report or the reset check. The last layout signed off as far as the listed
   items allow is R20, of the RTL before the suspended visit and the
   late-sweep priority: setup +0.077 ns at ss, hold +0.030 ns at ff, no
   transition or capacitance miss, DRC 0, LVS clean, and a mean clock

@@ -225,12 +225,25 @@ ignores the clock latency, so the chain from the pin to the timebase has
 4.08 ns, against about 4.28 ns when R20's mean was 4.105 ns. Every buffer of
 the chain is already a buf_16, so the path sizing cannot gain there.
 
-5. Not done
+5. Partial sign-off
+===================
+
+``signoff run signoff/numbat_tm.toml --only parasitics,electrical,slack,clocks``
+on R23 (8 jobs):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 176 s
+   PASS  parasitics   3 of 3 items passed, 177 s
+   FAIL  slack        41 of 42 items passed, 177 s
+           fail setup/func/ss_100C_1v60: -0.066118 ns (at least 0), u_enqueue.bypass_check_subscriber[6]$_DFF_PN0_/Q to u_enqueue.drop_valid$_DFF_PN0_/D; 8 of 14770 endpoints miss, by 0.2717 ns in all
+   PASS  clocks       13 of 13 items passed, 256 s
+
+6. Not done
 ===========
 
-R23 has not been through ``make signoff-run``, ``make clock-report`` or
-``make reset-check``, so no sign-off figure of the present RTL is given;
-the figures above are the flow's own. The stepping was not run on R23. The
+R23 has not been through the whole ``make signoff-run``, ``make
+clock-report`` or ``make reset-check``. The stepping was not run on R23. The
 scan enable's chain into the timebase and the register paths under 0.1 ns
 need a fix on R23's routed database, as a scripted stage, before its
 sign-off.

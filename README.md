@@ -60,12 +60,12 @@ On the flow's own extraction at ss, setup read -0.445 ns after the first
 repair round and -0.190 ns after the second (R20: -0.547 and +0.062 ns);
 the sizing stage took its worst path, the head table's write data through
 a 1.256 ns delay cell, to +0.846 ns by a smaller cell, and R23 ended at
--0.066 ns (TNS -0.27 ns), hold +0.024 ns at ff, no pin over a limit. The misses left are the scan enable's budget into the timebase
-registers (-0.059 ns through a chain of 15 buffers from the pin, counted
-from a register mean 0.2 ns later than R20's) and a few register paths of the
-search, free list, enqueue and visit. R23 has not been through
-`make signoff-run`, the clock report or the reset check
-(`runs/route_r23.rst`). R20 (commit 5f7ee79, before DR-84 and DR-85) is
+-0.066 ns (TNS -0.27 ns), hold +0.024 ns at ff, no pin over a limit. A
+partial sign-off run on R23 (`--only parasitics,electrical,slack,clocks`)
+passed electrical and clocks and failed slack: 8 of 14,770 endpoints miss
+setup at ss, by 0.27 ns in all, the worst -0.066 ns from the enqueue's
+bypass check into its drop valid. The whole sign-off run, the clock report
+and the reset check have not been run on R23 (`runs/route_r23.rst`). R20 (commit 5f7ee79, before DR-84 and DR-85) is
 the last layout signed off as far as the listed items allow: SIGNOFF OPEN
 with 27 checks passed, setup +0.077 ns at ss, hold +0.030 ns at ff, no
 transition or capacitance miss, DRC 0, LVS clean, and `make reset-check`
